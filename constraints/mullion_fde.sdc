@@ -120,8 +120,13 @@ set_output_delay {*}$clk_io -min 0 $keypoint_out
 # clk: test ports
 # ==============================================================================
 
-set test_in  [get_ports {scan_en test_mode scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
+# Chains 0 to 14 shift on clk and chain 15 on pclk
+set clk_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend clk_chains $chain
+}
+set test_in  [get_ports [concat scan_en test_mode [lmap chain $clk_chains {string cat "scan_in\[" $chain "\]"}]]]
+set test_out [get_ports [lmap chain $clk_chains {string cat "scan_out\[" $chain "\]"}]]
 
 set_input_delay  {*}$clk_io -max [expr {0.4 * $clk_period}] $test_in
 set_input_delay  {*}$clk_io -min 0 $test_in
@@ -144,6 +149,18 @@ if {$sdc_mode eq "func"} {
 }
 set_input_delay  {*}$pclk_io -min 0 $apb_in
 set_output_delay {*}$pclk_io -min 0 $apb_out
+
+# ==============================================================================
+# pclk: test ports
+# ==============================================================================
+
+set apb_scan_in  [get_ports {scan_in[15]}]
+set apb_scan_out [get_ports {scan_out[15]}]
+
+set_input_delay  {*}$pclk_io -max [expr {0.4 * $pclk_period}] $apb_scan_in
+set_input_delay  {*}$pclk_io -min 0 $apb_scan_in
+set_output_delay {*}$pclk_io -max [expr {0.4 * $pclk_period}] $apb_scan_out
+set_output_delay {*}$pclk_io -min 0 $apb_scan_out
 
 # ==============================================================================
 # Resets

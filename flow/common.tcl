@@ -9,16 +9,29 @@ set macro_master fakeram7_256x256
 set_thread_count $::env(FLOW_THREADS)
 
 # ==============================================================================
-# Slow corner libraries
+# Libraries
 # ==============================================================================
 
+# A stage that sets flow_corners (for example {ss SS ff FF}) before sourcing
+# this file times those corners together. The macro's typical view serves
+# every corner.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] end]
-    }
+if {[info exists ::flow_corners]} {
+    define_corners {*}[dict keys $::flow_corners]
+    set corner_list $::flow_corners
+} else {
+    set corner_list {"" SS}
 }
-read_liberty $platform_dir/lib/NLDM/$macro_master.lib
+foreach {corner process} $corner_list {
+    set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty {*}$corner_option \
+                [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] end]
+        }
+    }
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro_master.lib
+}
 
 # ==============================================================================
 # Stage settings

@@ -26,7 +26,8 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_SDC    = constraints/mullion_fde.sdc
 FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place_global place timing image unit_map check_floorplan bad_floorplan
+.PHONY: synth floorplan place_global place timing image unit_map check_floorplan bad_floorplan \
+        scan_stitch cts route gds final_timing
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -104,3 +105,15 @@ MAP_DB ?= $(FLOW_BUILD)/placed.odb
 unit_map:
 	env MAP_DB=$(MAP_DB) MAP_OUT=$(FLOW_BUILD)/unit_map.txt $(OPENROAD) flow/unit_map.tcl
 	python3 flow/unit_map.py $(FLOW_BUILD)/unit_map.txt $(FLOW_BUILD)/unit_map.png 1200
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# A build folder that starts from a copied placed.odb sets PLACE_TARGET empty
+PLACE_TARGET ?= place
+
+scan_stitch: $(PLACE_TARGET)
+	@$(RUN_STAGE) scan_stitch --in $(FLOW_BUILD)/placed.odb flow/scan_stitch.tcl $(FLOW_COMMON) \
+	  --out $(FLOW_BUILD)/scan_stitched.odb $(FLOW_BUILD)/scan_stitched.v $(FLOW_BUILD)/scan_chains.txt \
+	  -- $(OPENROAD) flow/scan_stitch.tcl
