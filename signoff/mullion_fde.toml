@@ -31,9 +31,14 @@ name = "fakeram7_256x256"
 # Power
 # ==============================================================================
 
-# The full-load run marks eight rows of steady state, well inside the first
-# 50,000 cycles of its frame.
+# A workload is chosen with -D power_run=power_camera -D power_window=camera.
+# Its window is the pair of FIGURE lines <window>_from_ns and <window>_to_ns
+# that the run prints.
+[vars]
+power_run    = "power_full"
+power_window = "full"
+
 [power]
-workload = "test=power_full"
-from_ns  = "full_from_ns"
-to_ns    = "full_to_ns"
+workload = "test=$power_run"
+from_ns  = "${power_window}_from_ns"
+to_ns    = "${power_window}_to_ns"
