@@ -52,7 +52,7 @@ module desc
   localparam int    GRADIENT_BITS = 21;
   localparam int    PRODUCT_BITS  = WEIGHT_BITS + 9;
 
-  localparam int    GUARD_DELAY   = 4;
+  localparam int    GUARD_DELAY   = 5;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -41,7 +41,7 @@ module pyramid
   localparam int TARGETS     = 5;
   localparam int PHASES      = 4;
   localparam int PHASE_PIX   = 8;
-  localparam int SETTLE_TIME = 5;
+  localparam int SETTLE_TIME = 6;
 
   // Target t makes layer t + 1 from layer SOURCE[t]. Only d0 is two-thirds.
   localparam layer_t SOURCE [TARGETS] = '{3'd0, 3'd0, 3'd1, 3'd2, 3'd3};
@@ -190,6 +190,7 @@ module pyramid
   logic [TARGETS-1:0][TARGETS-1:0] older_q;
   logic [TARGETS-1:0]              arrival;
   logic [TARGETS-1:0]              pick;
+  logic [TARGETS-1:0]              pick_q;
 
   assign arrival = waiting & ~waiting_q;
 
@@ -220,6 +221,13 @@ module pyramid
         end
       end
     end
+  end
+
+  // The choice is registered, because it selects every row parameter below.
+  // A waiting target stays ready until the engine serves it, so a choice one
+  // cycle old is still a valid one.
+  always_ff @(posedge clk) begin
+    pick_q <= rst ? '0 : pick;
   end
 
   // --------------------------------------------------------------------------
@@ -268,7 +276,7 @@ module pyramid
   logic        select;
   logic        row_finish;
 
-  assign select     = state_q == SELECT && (|waiting_q);
+  assign select     = state_q == SELECT && (|pick_q);
   assign row_finish = pyr_wr_gnt && pyr_wr_word == last_word_q;
 
   always_comb begin
@@ -324,7 +332,7 @@ module pyramid
 
   always_ff @(posedge row_clk) begin
     for (int target = 0; target < TARGETS; target++) begin
-      if (pick[target]) begin
+      if (pick_q[target]) begin
         target_q       <= 3'(target);
         thirds_q       <= target == 0;
         source_q       <= SOURCE[target];

@@ -57,7 +57,7 @@ module row_guard
 
   localparam int TICK_BITS  = 10;
   localparam int ENTRIES    = 118;
-  localparam int BLOCK_TIME = 7;
+  localparam int BLOCK_TIME = 8;
 
   localparam logic [1:0] HOLDER_DESC = 2'd0;
   localparam logic [1:0] HOLDER_KQ   = 2'd1;
@@ -275,14 +275,16 @@ module row_guard
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2 : patch state and its age
+  // Stage 2 : patch state and the stamp of its last word
   // --------------------------------------------------------------------------
 
-  logic  [LAYERS-1:0]      patch_q;
-  logic  [LAYERS-1:0][1:0] patch_holder_q;
-  tick_t [LAYERS-1:0]      patch_age_q;
+  logic  [LAYERS-1:0]      complete_q;
+  logic  [LAYERS-1:0][1:0] complete_holder_q;
+  tick_t [LAYERS-1:0]      stamp_high_q;
+  tick_t                   stamp_now_q;
 
   always_ff @(posedge clk) begin
+    stamp_now_q <= now_q;
     for (int layer = 0; layer < LAYERS; layer++) begin
       logic [10:0] written;
       tick_t       stamp_high;
@@ -295,12 +297,30 @@ module row_guard
         end
       end
 
-      patch_q[layer]        <= !rst && guard_q[layer].valid
-                               && (written >= guard_q[layer].own_row
-                                   || (written + 11'd1 == guard_q[layer].own_row
-                                       && wr_word[layer] > guard_q[layer].high));
-      patch_holder_q[layer] <= guard_q[layer].holder;
-      patch_age_q[layer]    <= now_q - stamp_high;
+      complete_q[layer]        <= !rst && guard_q[layer].valid
+                                  && (written >= guard_q[layer].own_row
+                                      || (written + 11'd1 == guard_q[layer].own_row
+                                          && wr_word[layer] > guard_q[layer].high));
+      complete_holder_q[layer] <= guard_q[layer].holder;
+      stamp_high_q[layer]      <= stamp_high;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2b : patch age
+  // --------------------------------------------------------------------------
+
+  // The stamp select and the subtraction take a cycle each. The time base
+  // is sampled with the stamp, so the age is that of the select cycle.
+  logic  [LAYERS-1:0]      patch_q;
+  logic  [LAYERS-1:0][1:0] patch_holder_q;
+  tick_t [LAYERS-1:0]      patch_age_q;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      patch_q[layer]        <= !rst && complete_q[layer];
+      patch_holder_q[layer] <= complete_holder_q[layer];
+      patch_age_q[layer]    <= stamp_now_q - stamp_high_q[layer];
     end
   end
 
@@ -338,13 +358,13 @@ module row_guard
 
   // A layer that has dropped waits BLOCK_TIME cycles, longer than the path
   // from the holder back to stage 3, so that one item gets one pulse.
-  logic [LAYERS-1:0][2:0] block_q;
+  logic [LAYERS-1:0][3:0] block_q;
   logic [LAYERS-1:0]      eligible;
   logic [LAYERS-1:0]      pick;
 
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      eligible[layer] = expired_q[layer] && block_q[layer] == 3'd0;
+      eligible[layer] = expired_q[layer] && block_q[layer] == 4'd0;
     end
     pick = eligible & (~eligible + 1'b1);
   end
@@ -367,7 +387,7 @@ module row_guard
         drop_kq[layer] <= pick[layer] && expired_holder_q[layer] == HOLDER_KQ;
         drop_cq[layer] <= pick[layer] && expired_holder_q[layer] == HOLDER_CQ;
         if (pick[layer]) begin
-          block_q[layer] <= 3'(BLOCK_TIME);
+          block_q[layer] <= 4'(BLOCK_TIME);
           if (expired_holder_q[layer] == HOLDER_DESC) begin
             drop_desc <= 1'b1;
           end
@@ -379,8 +399,8 @@ module row_guard
           end else begin
             ev_drop_candidate <= 1'b1;
           end
-        end else if (block_q[layer] != 3'd0) begin
-          block_q[layer] <= block_q[layer] - 3'd1;
+        end else if (block_q[layer] != 4'd0) begin
+          block_q[layer] <= block_q[layer] - 4'd1;
         end
       end
     end
