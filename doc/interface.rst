@@ -78,6 +78,9 @@ beat is accepted. A TUSER beat that interrupts an open frame is accepted at
 once and held. The engine then completes the interrupted frame with zero
 pixels, waits until it has closed, and only then opens the new frame with the
 held beat, so the new frame's configuration is the one pending at that time.
+A TUSER beat that directly follows discarded beats can be accepted while the
+previous frame still drains. It is held in the same way, and its frame opens
+once the previous frame has closed.
 
 3 Keypoint port
 ===============

@@ -671,11 +671,11 @@ of the first frame to the acceptance of the second frame's TUSER beat as
 ``FIGURE drain_cycles``. The three power runs give the activity for the power
 figures.
 
-The mutant check of the sign-off draws 50 mutants (26 of 30 and 16 of 20
-caught on the RTL of run 03). The table below lists the ones that survive
-the bench, each with the reason it is not caught where that is known. The
-first four were judged from the RTL and, for the pyramid reset, from 110
-reset points in simulation.
+The mutant check of the sign-off draws 50 mutants (26 of 30 and 17 of 20
+caught on the RTL of run 05, commit 83ee38b). The table below lists the ones
+that survive the bench, each with the reason it is not caught. The reasons
+were judged from the RTL and, for the pyramid reset, from 110 reset points in
+simulation.
 
 =========================================  ==================================================
 Mutant                                     Why it survives
@@ -692,9 +692,12 @@ d0 word 22 stamp moved on every d0 write   drops the item later, by about one d0
                                            frame over 1,104 pixels wide with a timed drop
                                            would show it, which does not fit the bench's
                                            40 s
-xscale fetch data gate enable stuck at 1   not analysed yet; a gate held open changes only
-                                           power if the data register loads as before
-pix_in replay flag stuck at 1 in open      not analysed yet
-nms score read layer held on accept        not analysed yet
+xscale fetch data gate enable stuck at 1   the data register then loads every cycle, but row
+                                           assembly reads it only in the cycle after a
+                                           valid load, so only power changes
+pix_in replay flag stuck at 1 in open      opens a frame on a TUSER beat that arrives right
+                                           after discarded beats while the engine cannot yet
+                                           open; no run sends stray beats during the drain,
+                                           which is a gap in the malformed run
 =========================================  ==================================================
 
