@@ -53,6 +53,11 @@ changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 ``presetn`` for at least 4 ``pclk`` cycles. In test mode the synchronizers are
 bypassed.
 
+Outputs are not defined at power-up or early in a reset. The ``clk`` domain's
+outputs take their reset values by the eighth rising edge of ``clk`` with
+``rst_n`` low, and the ``pclk`` domain's by the fourth rising edge of ``pclk``
+with ``presetn`` low, which is within the shortest allowed reset.
+
 2 Pixel port
 ============
 
