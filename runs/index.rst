@@ -18,4 +18,5 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps    Overflow 
 02   4508572     electrical repair   -649      -545.6       not run    not run   n/a    25,700      ``02_first_placement.rst``
 03   d2b5833     detailed placement  -59       -5.1         not run    not run   n/a    24,200      ``03_pipelined_placement.rst``
 04   2ebeed5     detailed placement  -55       -7.8         not run    not run   n/a    24,100      ``04_sized_core.rst``
+05   83ee38b     detailed placement  -56       -13.4        not run    not run   n/a    24,212      ``05_registered_guard.rst``
 ===  ==========  ==================  ========  ===========  =========  ========  =====  ==========  ===============================
