@@ -64,31 +64,34 @@ def main():
     # Outputs
     # ==========================================================================
 
-    released, unknown, done = {}, {}, None
+    released, checked, unknown, done = {}, {}, {}, None
     for line in open(log):
         words = line.split()
         if words[:1] != ["RESET"]:
             continue
-        if len(words) == 4 and words[1] == "RELEASE" and words[2] in ("rst_n", "presetn"):
-            released[words[2]] = int(words[3])
-        elif len(words) == 4 and words[1] == "UNKNOWN" and words[2] in PORTS:
-            unknown[words[2]] = int(words[3])
+        if len(words) == 4 and words[1] in ("RELEASE", "CHECKED") and words[2] in ("rst_n", "presetn"):
+            (released if words[1] == "RELEASE" else checked)[words[2]] = int(words[3])
+        elif len(words) == 5 and words[1] == "UNKNOWN" and words[2] in PORTS:
+            unknown[words[2]] = (int(words[3]), int(words[4]))
         elif len(words) == 3 and words[1] == "DONE":
             done = int(words[2])
         else:
             fail("simulation", f"cannot read '{line.strip()}' in {log}")
-    if done is None or set(released) != {"rst_n", "presetn"}:
+    if done is None or set(released) != {"rst_n", "presetn"} or set(checked) != {"rst_n", "presetn"}:
         fail("simulation", f"the bench did not finish, see {log}")
     print(f"PASS  {'resets':<18} rst_n released at {released['rst_n'] / 1000:g} ns, "
-          f"presetn at {released['presetn'] / 1000:g} ns, run ends at {done / 1000:g} ns")
+          f"presetn at {released['presetn'] / 1000:g} ns, outputs checked until "
+          f"{checked['rst_n'] / 1000:g} and {checked['presetn'] / 1000:g} ns")
 
     failures = 0
     for port in PORTS:
         reset = "presetn" if port.startswith("apb_") else "rst_n"
         if port in unknown:
             failures += 1
-            print(f"FAIL  {port:<18} unknown at {unknown[port] / 1000:g} ns, "
-                  f"{(unknown[port] - released[reset]) / 1000:g} ns after {reset} rose")
+            first, last = unknown[port]
+            until = "the end" if last >= checked[reset] else f"{last / 1000:g} ns"
+            print(f"FAIL  {port:<18} unknown from {first / 1000:g} ns "
+                  f"({(first - released[reset]) / 1000:g} ns after {reset} rose) until {until}")
         elif not port.startswith("scan_out"):
             print(f"PASS  {port:<18} known from the release of {reset} to the end")
     scan_known = [port for port in PORTS if port.startswith("scan_out") and port not in unknown]

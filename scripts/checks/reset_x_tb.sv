@@ -61,13 +61,16 @@ module reset_x_tb;
   // Checks
   // ============================================================================
 
-  // Each port is reported once, at its first unknown value
-  bit [20:0] reported;
+  // First and last unknown sample of each port, reported at the end
+  string   names [21];
+  realtime first [21];
+  realtime last  [21];
 
   task automatic probe(int index, string name, logic value);
-    if (!reported[index] && $isunknown(value)) begin
-      reported[index] = 1'b1;
-      $display("RESET UNKNOWN %s %0t", name, $time);
+    names[index] = name;
+    if ($isunknown(value)) begin
+      if (first[index] < 0) first[index] = $realtime;
+      last[index] = $realtime;
     end
   endtask
 
@@ -90,6 +93,7 @@ module reset_x_tb;
   // Both resets are held from time 0 for their shortest allowed time, then
   // released on a falling edge of their own clock.
   initial begin
+    for (int i = 0; i < 21; i++) first[i] = -1;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
@@ -99,6 +103,8 @@ module reset_x_tb;
           core_probes();
           @(negedge clk);
         end
+        core_probes();
+        $display("RESET CHECKED rst_n %0t", $time);
       end
       begin
         repeat (APB_RESET_CYCLES) @(posedge pclk);
@@ -108,8 +114,12 @@ module reset_x_tb;
           apb_probes();
           @(negedge pclk);
         end
+        apb_probes();
+        $display("RESET CHECKED presetn %0t", $time);
       end
     join
+    for (int i = 0; i < 21; i++)
+      if (first[i] >= 0) $display("RESET UNKNOWN %s %0t %0t", names[i], first[i], last[i]);
     $display("RESET DONE %0t", $time);
     $finish;
   end
