@@ -367,6 +367,7 @@ module mullion_fde_tb;
 
   int  epoch          = 0;
   int  opened_in_epoch = 0;
+  int  newest_frame    = -1;
 
   function automatic int add_instance(int case_frame, int mode, bit commit);
     int i;
@@ -436,6 +437,12 @@ module mullion_fde_tb;
       fail($sformatf("record for a frame that is not open in this reset period: %s", header_text(record[127:0])));
       return;
     end
+
+    // A frame closes before the next one opens, so its records never follow a later frame's
+    if (number < newest_frame)
+      fail($sformatf("record of frame %0d after a record of frame %0d", number, newest_frame));
+    else
+      newest_frame = number;
     inst_seen[i]++;
     if (inst_seen[i] > inst_cap_set[i])
       fail($sformatf("frame %0d: record %0d exceeds the cap of %0d", number, inst_seen[i], inst_cap_set[i]));
@@ -519,6 +526,7 @@ module mullion_fde_tb;
       if (s_tuser) begin
         open_instance(s_instance);
         if (s_instance == drain_instance) user_cycle = cycle;
+        if (stray_instance >= 0 && s_instance == stray_instance + 1) stray_user_cycle = cycle;
       end
       if (s_instance == rate_instance && s_position == rate_row * s_words)        rate_from_cycle = cycle;
       if (s_instance == rate_instance && s_position == (rate_row + 32) * s_words) rate_to_cycle   = cycle;
@@ -566,6 +574,7 @@ module mullion_fde_tb;
       if (reset_low == 4) begin
         epoch++;
         opened_in_epoch = 0;
+        newest_frame    = -1;
         beat_index      <= 0;
       end
       reset_low  <= reset_low + 1;
@@ -586,7 +595,7 @@ module mullion_fde_tb;
 
     // Longest hold of an offered pixel beat inside a frame. The first rows fill the line
     // buffers faster than the detector runs, so holds before row 24 are kept apart.
-    if (rst_n && s_tvalid && !s_tuser && !s_axis_tready) begin
+    if (rst_n && s_tvalid && !s_tuser && !s_stray && !s_axis_tready) begin
       hold_now++;
       if (hold_now > hold_max) begin
         hold_max   = hold_now;
@@ -750,6 +759,11 @@ module mullion_fde_tb;
   int     s_position       = 0;
   int     s_words          = 0;
   bit     s_final          = 0;
+  bit     s_stray          = 0;
+  int     stray_instance   = -1;
+  int     stray_beats      = 0;
+  longint stray_cycle      = 0;
+  longint stray_user_cycle = 0;
 
   // One camera of four at 120 fps gives a 1280x800 frame every 8.3 ms, or one beat in 32 cycles
   function automatic int pixel_gap(int row);
@@ -800,6 +814,15 @@ module mullion_fde_tb;
       if (abort_request) break;
       offer_beat(i, position, stream[b], b == frame_end[f] - 1);
       if (!s_taken) break;
+    end
+
+    // Stray beats in the drain
+    if (i == stray_instance && s_taken) begin
+      stray_cycle = cycle;
+      s_stray     = 1;
+      for (int k = 0; k < stray_beats; k++)
+        offer_beat(i, position + 1 + k, {1'b0, k == stray_beats - 2, 32'(random_below(32'hFFFF_FFFF))}, 0);
+      s_stray = 0;
     end
     idle_port();
   endtask
@@ -1117,13 +1140,6 @@ module mullion_fde_tb;
   string case_name;
   int    seed      = 1;
 
-  task automatic plain_test(string name, int mode);
-    load_case(name);
-    start_up();
-    for (int f = 0; f < frames; f++) void'(add_instance(f, mode, 1));
-    run_range(0, instances - 1);
-  endtask
-
   task automatic test_sizes();
     load_case("sizes");
     start_up();
@@ -1274,6 +1290,33 @@ module mullion_fde_tb;
       end
     join
     apb_expect(REG_STATUS, 32'h0, "after core reset");
+  endtask
+
+  // Three stray beats follow the last beat of the first frame at once, and the second frame's TUSER
+  // beat follows them. The port may take them before the first frame closes or after it, so only
+  // the records and counters of both frames are checked.
+  task automatic test_malformed();
+    logic [31:0] data;
+    load_case("malformed");
+    start_up();
+    for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_EXACT, 1));
+    stray_instance = 0;
+    stray_beats    = 3;
+    fork
+      drive_range(0, instances - 1);
+      registers_range(0, instances - 1);
+
+      // The register thread waits for the second frame's TUSER beat at this point, and then
+      // pauses 12 pclk cycles before its next access, so this one read cannot collide with it.
+      begin
+        wait (stray_cycle != 0 && config_done > 1);
+        apb_read(REG_SNAP_FRAME, data);
+        if (data[31])
+          fail($sformatf("stray beats offered after the first frame closed (SNAP_FRAME 0x%08h)", data));
+      end
+    join
+    $display("stray beats offered at cycle %0d with SNAP_FRAME 0x%08h, second TUSER beat taken %0d cycles later",
+             stray_cycle, data, stray_user_cycle - stray_cycle);
   endtask
 
   task automatic test_reset_apb();
@@ -1475,7 +1518,7 @@ module mullion_fde_tb;
       "order":        test_order();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
-      "malformed":    plain_test("malformed", MODE_EXACT);
+      "malformed":    test_malformed();
       "cap":          test_cap();
       "dense":        test_dense();
       "power_full":   test_power("power_full", GAP_NONE);
