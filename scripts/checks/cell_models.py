@@ -19,6 +19,19 @@ FLAVOURS = ["LVT", "RVT", "SLVT"]
 LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 RAM_MODEL = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "fakeram7_256x256.v")
 
+# Scan flops are written as a mux, which is the Liberty function with its
+# consensus term removed. Constant propagation then drops the D cone when SE
+# is tied high.
+SCAN_FLOP_STATE = "(!D * !SE) + (!D * !SI) + (SE * !SI)"
+SCAN_FLOP_MODEL = """
+module {name} (QN, D, SE, SI, CLK);
+  output reg QN;
+  input      D, SE, SI, CLK;
+  always @({edge} CLK)
+    QN <= ~(SE ? SI : D);
+endmodule
+"""
+
 # Liberty gives the clock gates no function, so Yosys leaves them out. The
 # latch opens while CLK is low, as in the kit's own behavioural model.
 GATE_MODEL = """
@@ -78,14 +91,23 @@ def main():
     if result.returncode != 0:
         fail("yosys could not read the Liberty files:\n" + result.stderr[-2000:])
 
-    # Clock gates
+    # Clock gates and scan flops
     gates = set()
+    scan_flops = {}
     for path in sources:
-        if "_SEQ_" in path:
-            with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
-                gates.update(re.findall(r"cell\s*\(\s*(ICG\w+)\s*\)", handle.read()))
-    if not gates:
-        fail("no ICG cells in the SEQ libraries")
+        if "_SEQ_" not in path:
+            continue
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
+            text = handle.read()
+        gates.update(re.findall(r"cell\s*\(\s*(ICG\w+)\s*\)", text))
+        for name, body in re.findall(r"cell\s*\(\s*(SDF\w+)\s*\)(.*?)(?=\n\s*cell\s*\(|\Z)", text, re.S):
+            clock = re.search(r'clocked_on\s*:\s*"([^"]*)"', body)
+            state = re.search(r'next_state\s*:\s*"([^"]*)"', body)
+            if not clock or not state or state[1] != SCAN_FLOP_STATE or clock[1] not in ("CLK", "!CLK"):
+                fail(f"{name} in {path} is not the expected scan flop")
+            scan_flops[name] = "posedge" if clock[1] == "CLK" else "negedge"
+    if not gates or not scan_flops:
+        fail("no ICG or SDF cells in the SEQ libraries")
 
     # Taps, fill and decap, which a database's netlist lists without pins
     physical = set()
@@ -101,16 +123,22 @@ def main():
 
     with open(f"{output}.yosys") as handle:
         text = handle.read()
+    for name in scan_flops:
+        text, count = re.subn(rf"^module {name}\(.*?^endmodule\n", "", text, flags=re.S | re.M)
+        if count != 1:
+            fail(f"Yosys wrote {count} models of {name}")
     modules = len(re.findall(r"^module ", text, re.M))
     with open(output, "w") as handle:
         handle.write(text)
+        for name in sorted(scan_flops):
+            handle.write(SCAN_FLOP_MODEL.format(name=name, edge=scan_flops[name]))
         for name in sorted(gates):
             handle.write(GATE_MODEL.format(name=name))
         for name in sorted(physical):
             handle.write(f"\nmodule {name} ();\nendmodule\n")
     os.remove(f"{output}.yosys")
-    print(f"PASS  models             {modules} cells from Liberty and {len(gates)} clock gates and "
-          f"{len(physical)} physical cells in {output}")
+    print(f"PASS  models             {modules} cells from Liberty, {len(scan_flops)} scan flops, "
+          f"{len(gates)} clock gates and {len(physical)} physical cells in {output}")
     return 0
 
 

@@ -4,14 +4,14 @@
 # ------------------------------------------------------------------------------
 """Usage: scan_shift.py NETLIST.v CHAINS.txt WORK_FOLDER
 
-CHAINS.txt holds one row a chain, '#' starting a comment:
+CHAINS.txt is the table that the stitching stage writes, one row a chain and
+'#' starting a comment:
 
-    # chain  clock  length  parity
-    0        clk    1796    even
+    # chain  clock  length  first  last  inversions  parity
+    0        clk    1886    FLOP   FLOP  1886        even
 
 The chain number is the bit of scan_in and scan_out, the clock a top port,
-the length the number of flops, and the parity that of the inversions from
-scan_in to scan_out.
+and the inversions those from scan_in to scan_out.
 """
 import os
 import re
@@ -25,11 +25,27 @@ CORES = os.environ.get("CHECK_CORES", "4")
 CHAINS = 16
 CLOCKS = {"clk": 15, "pclk": 1}
 PATTERN = 256
-ROW = re.compile(r"^(\d+)\s+(\w+)\s+(\d+)\s+(even|odd)$")
+ROW = re.compile(r"^(\d+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(even|odd)$")
 
 # ==============================================================================
 # Bench
 # ==============================================================================
+
+# Shift-mode ports are tied here, so that Yosys can fold each scan mux onto SI
+# and drop the functional logic before Verilator sees the netlist.
+CORE = """module scan_shift_core (input clk, input pclk, input [15:0] scan_in, output [15:0] scan_out);
+  mullion_fde dut (
+    .clk (clk), .rst_n (1'b1), .pclk (pclk), .presetn (1'b1),
+    .s_axis_tdata (32'h0), .s_axis_tvalid (1'b0), .s_axis_tready (),
+    .s_axis_tuser (1'b0), .s_axis_tlast (1'b0),
+    .m_axis_tdata (), .m_axis_tvalid (), .m_axis_tready (1'b0), .m_axis_tlast (),
+    .apb_paddr (12'h0), .apb_psel (1'b0), .apb_penable (1'b0), .apb_pwrite (1'b0),
+    .apb_pwdata (32'h0), .apb_pstrb (4'h0), .apb_pprot (3'h0), .apb_prdata (),
+    .apb_pready (), .apb_pslverr (),
+    .scan_en (1'b1), .test_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out)
+  );
+endmodule
+"""
 
 BENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
@@ -38,21 +54,8 @@ module scan_shift_tb;
   logic [15:0]  scan_in = '0;
   logic [31:0]  lfsr [16];
   wire  [15:0]  scan_out;
-  wire          s_axis_tready, m_axis_tvalid, m_axis_tlast, apb_pready, apb_pslverr;
-  wire  [127:0] m_axis_tdata;
-  wire  [31:0]  apb_prdata;
 
-  mullion_fde dut (
-    .clk (clk), .rst_n (1'b1), .pclk (pclk), .presetn (1'b1),
-    .s_axis_tdata (32'h0), .s_axis_tvalid (1'b0), .s_axis_tready (s_axis_tready),
-    .s_axis_tuser (1'b0), .s_axis_tlast (1'b0),
-    .m_axis_tdata (m_axis_tdata), .m_axis_tvalid (m_axis_tvalid), .m_axis_tready (1'b0),
-    .m_axis_tlast (m_axis_tlast),
-    .apb_paddr (12'h0), .apb_psel (1'b0), .apb_penable (1'b0), .apb_pwrite (1'b0),
-    .apb_pwdata (32'h0), .apb_pstrb (4'h0), .apb_pprot (3'h0), .apb_prdata (apb_prdata),
-    .apb_pready (apb_pready), .apb_pslverr (apb_pslverr),
-    .scan_en (1'b1), .test_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out)
-  );
+  scan_shift_core core (.clk (clk), .pclk (pclk), .scan_in (scan_in), .scan_out (scan_out));
 
   // The output is sampled before each edge, so out[k] belongs to in[k - length].
   initial begin
@@ -94,17 +97,20 @@ def read_chains(path):
         match = ROW.match(text)
         if not match:
             fail("chain table", f"{path}:{number}: cannot read '{line.strip()}'")
-        chain, clock, length, parity = int(match[1]), match[2], int(match[3]), match[4]
+        chain, clock, length, inversions, parity = int(match[1]), match[2], int(match[3]), int(match[6]), match[7]
         if chain in chains:
             fail("chain table", f"{path}:{number}: chain {chain} given twice")
-        chains[chain] = dict(clock=clock, length=length, parity=1 if parity == "odd" else 0)
+        if inversions % 2 != (parity == "odd"):
+            fail("chain table", f"{path}:{number}: {inversions} inversions, but parity {parity}")
+        chains[chain] = dict(clock=clock, length=length, parity=inversions % 2, first=match[4], last=match[5])
     return chains
 
 
 def run(command, log, limit):
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=limit, cwd=ROOT)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=limit, cwd=ROOT,
+                                    env=dict(os.environ, TMPDIR="/tmp"))
         except subprocess.TimeoutExpired:
             return None
     return result.returncode
@@ -152,14 +158,30 @@ def main():
     if subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "checks", "cell_models.py"), models]).returncode:
         sys.exit(1)
     shifts = max(chain["length"] for chain in chains.values()) + PATTERN
+    core = os.path.join(work, "scan_shift_core.v")
+    with open(core, "w") as handle:
+        handle.write(CORE)
+    reduced = os.path.join(work, "scan_shift_reduced.v")
+    script = (f"read_verilog {models}; read_verilog -lib {ram_model}; read_verilog {netlist}; "
+              f"read_verilog {core}; hierarchy -top scan_shift_core; proc; flatten; opt -purge; stat; "
+              f"write_verilog -noattr {reduced}")
+    log = os.path.join(work, "reduce.log")
+    status = run(["yosys", "-l", log, "-q", "-p", script], os.devnull, 1800)
+    if status != 0 or not os.path.isfile(reduced):
+        fail("reduce", f"yosys {'timed out' if status is None else f'stopped with {status}'}, see {log}")
+    with open(log) as handle:
+        counts = dict((kind, int(number)) for number, kind in re.findall(r"^\s+(\d+)\s+(\$\w+)$", handle.read(), re.M))
+    print(f"PASS  {'reduce':<18} shift mode leaves {counts.get('$dff', 0)} flops and "
+          f"{sum(counts.values()) - counts.get('$dff', 0)} other cells, {time.time() - started:.0f} s")
+
     bench = os.path.join(work, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
         handle.write(BENCH.replace("SHIFTS", str(shifts)))
     objects = os.path.join(work, "obj")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
                "--top-module", "scan_shift_tb", "-j", CORES, "--build-jobs", CORES,
-               "-CFLAGS", "-O1", "-Mdir", objects, "-o", "scan_shift",
-               models, ram_model, netlist, bench]
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+               "-Mdir", objects, "-o", "scan_shift", ram_model, reduced, bench]
     status = run(command, os.path.join(work, "build.log"), 1800)
     if status != 0:
         fail("build", f"verilator {'timed out' if status is None else f'stopped with {status}'}, see {work}/build.log")
@@ -216,10 +238,10 @@ def main():
         if found:
             delay, flip = found[0]
             print(f"FAIL  {name:<18} bits arrive after {delay} shifts {'inverted' if flip else 'true'}, "
-                  f"the table gives {length} {polarity}")
+                  f"the table gives {length} {polarity} ({chain['first']} to {chain['last']})")
         else:
             print(f"FAIL  {name:<18} {errors} of {checked} bits wrong at {length} shifts {polarity}, "
-                  f"and no length up to {shifts - PATTERN} fits")
+                  f"and no length up to {shifts - PATTERN} fits ({chain['first']} to {chain['last']})")
 
     seconds = time.time() - started
     print(f"{'FAIL' if failures else 'PASS'}  {'scan shift':<18} {failures} failures, {shifts} shifts, "
