@@ -72,10 +72,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Design rules
-# A fanout limit makes repair split the scan enable and reset nets, which
-# reach tens of thousands of pins, into trees early and cheaply.
-set_max_fanout 32 [current_design]
+# No fanout limit is set. Slew and capacitance repair size the large nets,
+# while a limit of 32 strung BUFx2 trees along data paths. The flow builds
+# the scan enable and test mode trees itself.
 
 # Budgets count from the registers' mean clock arrival once the tree is built
 source /opt/signoff/sdc.tcl
