@@ -23,20 +23,20 @@ specification is `doc/plan.rst`, the ports and registers are in
 The design is not signed off. The RTL is complete and passes its testbench,
 and the flow runs through placement. Clock tree, routing, GDS and the full
 sign-off run are not done yet, so every layout, power and timing target below
-is open. The figures come from commit 2ebeed5 (RTL 726e123) unless a row says otherwise.
+is open. The figures come from commit bf33b74 (RTL 83ee38b) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -55 ps, TNS -7.8 ns after placement, estimated parasitics, ideal clocks | run 04 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -4 ps, TNS -7 ps after placement, estimated parasitics, ideal clocks | run 06 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
-| Frame drain | within the frame budget | 8,284 cycles | `throughput` run |
-| Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,800 | formula of the limits |
-| Cells | about 50,000 planned, 150,000 logic cells at most | 161,555 synthesized (146,427 without buffers), 168,227 placed | run 04 |
-| Outline | 4:1 rectangle at 54% | core 606.96 x 151.74 um, 56.9% after repair | run 04 (not frozen) |
-| SLVT cells | at most 32% | 15.9% (26,848 of 168,227) | run 04 |
+| Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
+| Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
+| Cells | about 50,000 planned, 150,000 synthesized at most | 161,583 synthesized, 157,197 placed | run 06 |
+| Outline | 4:1 rectangle at 54% | core 608.04 x 152.01 um, 57.2% after repair | run 06 (not frozen) |
+| SLVT cells | at most 32% | 16.4% (25,765 of 157,197) | run 06 |
 | Gated flops | at least 90% | 93.6% on a generic synthesis of the RTL, not yet on the netlist | unit counts |
 | Bench | every run passes | 12 of 12 | `make bench` |
-| Mutants | 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | `make bench` |
+| Mutants | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `make bench` |
 | Coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
 | Hold at FF, clock skew, routing, DRC, LVS, static drop, power ratios | as the limits | not run | |
 
