@@ -49,6 +49,8 @@ def main():
     if subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "checks", "cell_models.py"), models]).returncode:
         sys.exit(1)
     program = os.path.join(work, "reset_x.vvp")
+    if os.path.exists(program):
+        os.remove(program)
     command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-o", program, models, ram_model, netlist, BENCH]
     status = run(command, os.path.join(work, "build.log"), 1200)
     if status != 0:

@@ -121,9 +121,8 @@ def main():
         fail("usage", "scan_shift.py NETLIST.v CHAINS.txt WORK_FOLDER")
     netlist, table, work = sys.argv[1:]
     started = time.time()
-    for path in (netlist,):
-        if not os.path.isfile(path):
-            fail("inputs", f"{path} is missing")
+    if not os.path.isfile(netlist):
+        fail("inputs", f"{netlist} is missing")
     os.makedirs(work, exist_ok=True)
     failures = 0
 
@@ -162,6 +161,11 @@ def main():
     with open(core, "w") as handle:
         handle.write(CORE)
     reduced = os.path.join(work, "scan_shift_reduced.v")
+    objects = os.path.join(work, "obj")
+    program = os.path.join(objects, "scan_shift")
+    for path in (reduced, program):
+        if os.path.exists(path):
+            os.remove(path)
     script = (f"read_verilog {models}; read_verilog -lib {ram_model}; read_verilog {netlist}; "
               f"read_verilog {core}; hierarchy -top scan_shift_core; proc; flatten; opt -purge; stat; "
               f"write_verilog -noattr {reduced}")
@@ -177,7 +181,6 @@ def main():
     bench = os.path.join(work, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
         handle.write(BENCH.replace("SHIFTS", str(shifts)))
-    objects = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
                "--top-module", "scan_shift_tb", "-j", CORES, "--build-jobs", CORES,
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
@@ -192,7 +195,7 @@ def main():
     # ==========================================================================
 
     log = os.path.join(work, "shift.log")
-    status = run([os.path.join(objects, "scan_shift")], log, 1200)
+    status = run([program], log, 1200)
     if status != 0:
         fail("shift", f"the simulation {'timed out' if status is None else f'stopped with {status}'}, see {log}")
     inputs, outputs = [], []
