@@ -695,9 +695,12 @@ d0 word 22 stamp moved on every d0 write   drops the item later, by about one d0
 xscale fetch data gate enable stuck at 1   the data register then loads every cycle, but row
                                            assembly reads it only in the cycle after a
                                            valid load, so only power changes
-pix_in replay flag stuck at 1 in open      opens a frame on a TUSER beat that arrives right
-                                           after discarded beats while the engine cannot yet
-                                           open; no run sends stray beats during the drain,
-                                           which is a gap in the malformed run
+pix_in replay flag stuck at 1 in open      the term is redundant: in IDLE, TREADY rises only
+                                           while a frame may open or a beat without TUSER
+                                           waits, so no TUSER beat is taken in IDLE while
+                                           opening is barred. A SymbiYosys proof (abc pdr)
+                                           on ``pix_in`` alone showed it; the proof is not
+                                           among the project's checks. The malformed run
+                                           sends stray beats during a drain
 =========================================  ==================================================
 
