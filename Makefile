@@ -13,6 +13,7 @@ OUT      := build/signoff
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # ==============================================================================
 # Model and cases
@@ -39,8 +40,11 @@ bench:
 early: place_global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out $(OUT)/early
 
+# The full run, then the project's own checks of what signoff does not
+# measure. Both run even when the first fails.
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(OUT)/full
+	@status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; exit $$status
 
 # ==============================================================================
 # Continuous integration
