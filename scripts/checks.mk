@@ -73,7 +73,8 @@ power_check: power_runs
 # Bad inputs
 # ==============================================================================
 
-# Each case first passes on the good input, then must fail with the named line
+# A case must fail with the named line. The shift, reset and power cases first
+# pass on their good input, so that a check that always fails is caught.
 BAD = $(CHECKS_BUILD)/bad
 
 define expect_failure
