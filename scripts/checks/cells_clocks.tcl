@@ -112,12 +112,15 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# The platform's RC file also gives the vias their resistance, which the
+# technology LEF lacks and extraction reads from the layers
+source $platform_dir/setRC.tcl
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     puts "FIGURE parasitics extracted"
 } else {
-    source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts "FIGURE parasitics placement"
