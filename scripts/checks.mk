@@ -23,17 +23,17 @@ RESET_NETLIST  ?= $(CHECKS_NETLIST)
         scan_bad reset_bad cells_clocks_bad power_bad tree_trial
 
 # Every check runs, and the target fails if any of them failed
-define run_all
+define checks_run_all
 	@failed=""; for target in $(1); do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL  $(2):$$failed"; exit 1; fi; echo "PASS  $(2)"
 endef
 
 own_checks:
-	$(call run_all,scan_check reset_check cells_clocks_check power_check,own checks)
+	$(call checks_run_all,scan_check reset_check cells_clocks_check power_check,own checks)
 
 own_checks_bad:
-	$(call run_all,scan_bad reset_bad cells_clocks_bad power_bad,bad inputs)
+	$(call checks_run_all,scan_bad reset_bad cells_clocks_bad power_bad,bad inputs)
 
 $(CHECKS_BUILD)/final.v: $(CHECKS_ODB)
 	@mkdir -p $(@D)
@@ -75,9 +75,9 @@ power_check: power_runs
 
 # A case must fail with the named line. The shift, reset and power cases first
 # pass on their good input, so that a check that always fails is caught.
-BAD = $(CHECKS_BUILD)/bad
+CHECKS_BAD = $(CHECKS_BUILD)/bad
 
-define expect_failure
+define checks_expect_failure
 	@if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL  $(3): the check passed a bad input"; exit 1; fi
 	@grep -E '$(4)' $(2) || { cat $(2); echo "FAIL  $(3): the check failed, but not with '$(4)'"; exit 1; }
 	@echo "PASS  $(3): failed as it must"
@@ -85,41 +85,41 @@ endef
 
 # Chain 3 loses its first flop, and the table keeps its old length
 scan_bad:
-	@mkdir -p $(BAD)
+	@mkdir -p $(CHECKS_BAD)
 	$(CHECKS_ENV) python3 scripts/checks/scan_shift.py $(CHECKS_CASES)/small_fde.v \
-	  $(CHECKS_CASES)/small_fde_chains.txt $(BAD)/scan_good
-	sed 's/\.SI(data15_qn)/.SI(scan_in[3])/' $(CHECKS_CASES)/small_fde.v > $(BAD)/scan_skip.v
-	$(call expect_failure,$(CHECKS_ENV) python3 scripts/checks/scan_shift.py $(BAD)/scan_skip.v \
-	  $(CHECKS_CASES)/small_fde_chains.txt $(BAD)/scan_skip,$(BAD)/scan_skip.log,scan_bad,^FAIL  chain 3 .*after 3 shifts inverted)
+	  $(CHECKS_CASES)/small_fde_chains.txt $(CHECKS_BAD)/scan_good
+	sed 's/\.SI(data15_qn)/.SI(scan_in[3])/' $(CHECKS_CASES)/small_fde.v > $(CHECKS_BAD)/scan_skip.v
+	$(call checks_expect_failure,$(CHECKS_ENV) python3 scripts/checks/scan_shift.py $(CHECKS_BAD)/scan_skip.v \
+	  $(CHECKS_CASES)/small_fde_chains.txt $(CHECKS_BAD)/scan_skip,$(CHECKS_BAD)/scan_skip.log,scan_bad,^FAIL  chain 3 .*after 3 shifts inverted)
 
 # The keypoint valid flop takes its data from a flop without reset
 reset_bad:
-	@mkdir -p $(BAD)
-	$(CHECKS_ENV) python3 scripts/checks/reset_x.py $(CHECKS_CASES)/small_fde.v $(BAD)/reset_good
-	sed 's/\.D(tvalid_d)/.D(data5_qn)/' $(CHECKS_CASES)/small_fde.v > $(BAD)/reset_tvalid.v
-	$(call expect_failure,$(CHECKS_ENV) python3 scripts/checks/reset_x.py $(BAD)/reset_tvalid.v \
-	  $(BAD)/reset_tvalid,$(BAD)/reset_tvalid.log,reset_bad,^FAIL  m_axis_tvalid )
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_ENV) python3 scripts/checks/reset_x.py $(CHECKS_CASES)/small_fde.v $(CHECKS_BAD)/reset_good
+	sed 's/\.D(tvalid_d)/.D(data5_qn)/' $(CHECKS_CASES)/small_fde.v > $(CHECKS_BAD)/reset_tvalid.v
+	$(call checks_expect_failure,$(CHECKS_ENV) python3 scripts/checks/reset_x.py $(CHECKS_BAD)/reset_tvalid.v \
+	  $(CHECKS_BAD)/reset_tvalid,$(CHECKS_BAD)/reset_tvalid.log,reset_bad,^FAIL  m_axis_tvalid )
 
 # Simple gates moved to SLVT, half the gates bypassed, and the SRAM clocks
 # delayed by four buffers, on a copy of a database with a clock tree
 BAD_TREE_ODB ?= $(CHECKS_ODB)
 
 cells_clocks_bad:
-	@mkdir -p $(BAD)
-	env BAD_INPUT_ODB=$(BAD_TREE_ODB) BAD_OUTPUT_ODB=$(BAD)/cells_clocks.odb $(CHECKS_TCL) scripts/checks/cells_clocks_bad.tcl
-	$(call expect_failure,$(CHECKS_ENV) python3 scripts/checks/cells_clocks.py $(BAD)/cells_clocks.odb \
-	  $(BAD)/cells_clocks,$(BAD)/cells_clocks.log,cells_clocks_bad,^FAIL  (SLVT share|gated flops|SRAM offset FF) )
+	@mkdir -p $(CHECKS_BAD)
+	env BAD_INPUT_ODB=$(BAD_TREE_ODB) BAD_OUTPUT_ODB=$(CHECKS_BAD)/cells_clocks.odb $(CHECKS_TCL) scripts/checks/cells_clocks_bad.tcl
+	$(call checks_expect_failure,$(CHECKS_ENV) python3 scripts/checks/cells_clocks.py $(CHECKS_BAD)/cells_clocks.odb \
+	  $(CHECKS_BAD)/cells_clocks,$(CHECKS_BAD)/cells_clocks.log,cells_clocks_bad,^FAIL  (SLVT share|gated flops|SRAM offset FF) )
 	@for figure in 'SLVT share' 'gated flops' 'SRAM offset FF'; do \
-	  grep -q "^FAIL  $$figure " $(BAD)/cells_clocks.log || { echo "FAIL  cells_clocks_bad: no '$$figure' failure"; exit 1; }; done
+	  grep -q "^FAIL  $$figure " $(CHECKS_BAD)/cells_clocks.log || { echo "FAIL  cells_clocks_bad: no '$$figure' failure"; exit 1; }; done
 
 # Reports in signoff's form, the idle one at a fifth of full-load cell power
 power_bad:
-	@mkdir -p $(BAD)/power
+	@mkdir -p $(CHECKS_BAD)/power
 	python3 scripts/checks/power_ratios.py $(CHECKS_CASES)/power_full.json \
 	  $(CHECKS_CASES)/power_camera.json $(CHECKS_CASES)/power_idle.json
-	sed 's/"power_mw": 41.2/"power_mw": 49.2/' $(CHECKS_CASES)/power_idle.json > $(BAD)/power/idle.json
-	$(call expect_failure,python3 scripts/checks/power_ratios.py $(CHECKS_CASES)/power_full.json \
-	  $(CHECKS_CASES)/power_camera.json $(BAD)/power/idle.json,$(BAD)/power.log,power_bad,^FAIL  idle / full )
+	sed 's/"power_mw": 41.2/"power_mw": 49.2/' $(CHECKS_CASES)/power_idle.json > $(CHECKS_BAD)/power/idle.json
+	$(call checks_expect_failure,python3 scripts/checks/power_ratios.py $(CHECKS_CASES)/power_full.json \
+	  $(CHECKS_CASES)/power_camera.json $(CHECKS_BAD)/power/idle.json,$(CHECKS_BAD)/power.log,power_bad,^FAIL  idle / full )
 
 # ==============================================================================
 # Trial inputs

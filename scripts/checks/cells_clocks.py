@@ -170,6 +170,10 @@ def main():
         low_value, high_value, mean = spread(sram)
         print(f"INFO  {f'SRAM clocks {corner}':<22} insertion {low_value:.1f} to {high_value:.1f} ps, "
               f"mean {mean:.1f} ps, skew {high_value - low_value:.1f} ps over {SRAMS} pins")
+        sinks = [value for name, (source, value) in arrivals.items() if source == "clk"]
+        low_value, high_value, mean = spread(sinks)
+        print(f"INFO  {f'clk sinks {corner}':<22} insertion {low_value:.1f} to {high_value:.1f} ps, "
+              f"mean {mean:.1f} ps, skew {high_value - low_value:.1f} ps over {len(sinks)} registers and SRAMs")
 
         # SRAM offset with 5% OCV: the earliest launch against the latest SRAM edge
         launches = {name: int(count) for name, count in data["launches"]}
