@@ -27,13 +27,13 @@ def cell_power(name, run, path):
     check = report.get("checks", {}).get("power")
     if not isinstance(check, dict):
         fail(name, f"{path} holds no power check")
+    if check.get("status") != "pass":
+        missed = [f"{item.get('name')}: {item.get('text')}" for item in check.get("items", []) if item.get("status") != "pass"]
+        fail(name, f"signoff's power check did not pass in {path}: {'; '.join(missed) or check.get('status')}")
     items = {item.get("name"): item for item in check.get("items", [])}
     total = items.get("total", {})
     if f"on the run {run}," not in total.get("text", ""):
         fail(name, f"{path} is not from the run {run}: '{total.get('text', 'no total item')}'")
-    if check.get("status") != "pass":
-        missed = [f"{item.get('name')}: {item.get('text')}" for item in check.get("items", []) if item.get("status") != "pass"]
-        fail(name, f"signoff's power check did not pass in {path}: {'; '.join(missed) or check.get('status')}")
     figures = check.get("figures", {})
     try:
         total_mw, macro_mw = float(figures["power_mw"]), float(figures["macro_power_mw"])
