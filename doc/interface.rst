@@ -50,8 +50,10 @@ scan_out            out   16             scan chain outputs
 Both resets are taken synchronously. Each passes a two-flop synchronizer in its
 own domain, so the engine sees a reset two or three edges after the port
 changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
-``presetn`` for at least 4 ``pclk`` cycles. In test mode the synchronizers are
-bypassed.
+``presetn`` for at least 4 ``pclk`` cycles. At power-up ``rst_n`` must stay low
+for 8 ``clk`` cycles after ``presetn`` has been low for 4 ``pclk`` cycles, so
+that the handshake state of the APB domain is defined before the core leaves
+reset. In test mode the synchronizers are bypassed.
 
 Outputs are not defined at power-up or early in a reset. The ``clk`` domain's
 outputs take their reset values by the eighth rising edge of ``clk`` with

@@ -88,7 +88,11 @@ def main():
     failures = 0
     for port in PORTS:
         reset = "presetn" if port.startswith("apb_") else "rst_n"
-        if port in unknown:
+        if port in unknown and port.startswith("scan_out"):
+            first, last = unknown[port]
+            print(f"NOTE  {port:<18} unknown from {first / 1000:g} ns, not judged: a test output "
+                  f"that carries data only in shift mode")
+        elif port in unknown:
             failures += 1
             first, last = unknown[port]
             until = "the end" if last >= checked[reset] else f"{last / 1000:g} ns"

@@ -90,12 +90,13 @@ module reset_x_tb;
   // Resets
   // ============================================================================
 
-  // Both resets are held from time 0 for their shortest allowed time, then
-  // released on a falling edge of their own clock.
+  // Both resets are low from time 0. presetn is held for its shortest
+  // allowed time, and rst_n for its own after that, as at power-up.
   initial begin
     for (int i = 0; i < 21; i++) first[i] = -1;
     fork
       begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
         $display("RESET RELEASE rst_n %0t", $time);
