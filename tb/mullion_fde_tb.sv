@@ -16,6 +16,10 @@ module mullion_fde_tb;
   localparam int META_DEPTH   = 3 + 9 * FRAME_DEPTH;
   localparam int INSTANCES    = 16;
 
+  // Low edges by which each domain's outputs hold their reset values
+  localparam int CORE_RESET_EDGES = 8;
+  localparam int APB_RESET_EDGES  = 4;
+
   localparam logic [11:0] REG_ID                = 12'h000;
   localparam logic [11:0] REG_FRAME_SIZE        = 12'h004;
   localparam logic [11:0] REG_THRESH_LO         = 12'h008;
@@ -513,15 +517,21 @@ module mullion_fde_tb;
   int           steady_max   = 0;
   longint       beats_out    = 0;
 
-  // The engine sees rst_n two or three edges late and acts on the next one, so the
-  // port rules apply from the fifth low edge on.
-  wire core_quiet = !rst_n && reset_low >= 4;
+  bit           core_defined  = 0;
+  bit           core_quiet    = 0;
+  bit           power_up      = 1;
+  int           low_after_apb = 0;
 
   always @(posedge clk) begin
     cycle++;
 
+    // Outputs are undefined at power-up and early in a reset. A value seen at this edge was
+    // set at the previous one, which must be the eighth low edge of rst_n or a later edge.
+    if (!last_rst_n) core_defined = reset_low >= CORE_RESET_EDGES;
+    core_quiet = !rst_n && reset_low >= CORE_RESET_EDGES;
+
     // Pixel beats taken
-    s_taken = s_tvalid && s_axis_tready;
+    s_taken = core_defined && s_tvalid && s_axis_tready;
     if (s_taken) begin
       if (s_tuser) begin
         open_instance(s_instance);
@@ -540,11 +550,12 @@ module mullion_fde_tb;
       if (m_axis_tvalid) fail("m_axis_tvalid high during core reset");
       if (s_axis_tready) fail("s_axis_tready high during core reset");
     end
-    if (rst_n && reset_high < 2 && (reset_high == 0 ? reset_low : reset_length) >= 8 && s_axis_tready)
+    if (rst_n && reset_high < 2 && (reset_high == 0 ? reset_low : reset_length) >= CORE_RESET_EDGES &&
+        s_axis_tready)
       fail("s_axis_tready high in the first cycles after core reset");
 
     // Keypoint port handshake rules
-    if (rst_n && last_rst_n) begin
+    if (core_defined && rst_n && last_rst_n) begin
       if (last_m_valid && !last_m_ready) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid dropped before the beat was taken");
@@ -558,7 +569,7 @@ module mullion_fde_tb;
     // Record assembly
     if (m_axis_tvalid && m_tready && core_quiet) begin
       fail("keypoint beat taken during core reset");
-    end else if (m_axis_tvalid && m_tready) begin
+    end else if (core_defined && m_axis_tvalid && m_tready) begin
       beats_out++;
       if (m_axis_tlast != (beat_index == 4))
         fail($sformatf("m_axis_tlast is %0b on beat %0d of a record", m_axis_tlast, beat_index));
@@ -569,18 +580,27 @@ module mullion_fde_tb;
       beat_index <= (beat_index + 1) % 5;
     end
 
-    // A new reset period starts once the engine has certainly seen the reset
+    // A new reset period starts with the first defined outputs of the reset
     if (!rst_n) begin
-      if (reset_low == 4) begin
+      if (reset_low == CORE_RESET_EDGES - 1) begin
         epoch++;
         opened_in_epoch = 0;
         newest_frame    = -1;
         beat_index      <= 0;
       end
+      if (apb_defined) low_after_apb++;
       reset_low  <= reset_low + 1;
       reset_high <= 0;
     end else begin
       if (reset_high == 0) begin
+        if (reset_low < CORE_RESET_EDGES)
+          fail($sformatf("rst_n held low for %0d cycles, under %0d", reset_low, CORE_RESET_EDGES));
+
+        // At power-up the APB side must be in reset for a full core reset before rst_n rises
+        if (power_up && low_after_apb < CORE_RESET_EDGES)
+          fail($sformatf("rst_n released %0d cycles after the APB reset took hold, under %0d", low_after_apb,
+                         CORE_RESET_EDGES));
+        power_up = 0;
         reset_length <= reset_low;
         reset_low    <= 0;
       end
@@ -652,17 +672,28 @@ module mullion_fde_tb;
   // APB master
   // --------------------------------------------------------------------------
 
-  bit          apb_checked = 0;
   logic [31:0] apb_sample_data;
   logic        apb_sample_error;
   realtime     apb_done_time = -1.0;
+  int          apb_reset_low = 0;
+  logic        last_presetn  = 1'b0;
+  bit          apb_defined   = 0;
 
+  // The APB outputs count from the edge after the fourth low edge of presetn
   always @(posedge pclk) begin
-    if (apb_checked && apb_pready !== 1'b1) fail("apb_pready low");
+    if (!last_presetn) apb_defined = apb_reset_low >= APB_RESET_EDGES;
+    if (presetn && !last_presetn && apb_reset_low < APB_RESET_EDGES)
+      fail($sformatf("presetn held low for %0d pclk cycles, under %0d", apb_reset_low, APB_RESET_EDGES));
+
+    if (apb_defined && apb_pready !== 1'b1) fail("apb_pready low");
     if (apb_psel && apb_penable) begin
+      if (!apb_defined) fail("APB access before the APB outputs are defined");
       apb_sample_data  = apb_prdata;
       apb_sample_error = apb_pslverr;
     end
+
+    apb_reset_low = presetn ? 0 : apb_reset_low + 1;
+    last_presetn  = presetn;
   end
 
   // Inputs change on falling pclk edges; a transfer that follows another starts at once
@@ -1034,8 +1065,7 @@ module mullion_fde_tb;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge pclk);
-    presetn       = 1'b1;
-    apb_checked   = 1;
+    presetn = 1'b1;
     pclk_wait(40);
     committed[0] = RESET_FRAME_SIZE;
     committed[1] = RESET_THRESH_LO;
