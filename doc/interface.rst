@@ -53,7 +53,8 @@ changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 ``presetn`` for at least 4 ``pclk`` cycles. At power-up ``rst_n`` must stay low
 for 8 ``clk`` cycles after ``presetn`` has been low for 4 ``pclk`` cycles, so
 that the handshake state of the APB domain is defined before the core leaves
-reset. In test mode the synchronizers are bypassed.
+reset. In test mode the synchronizers are bypassed. ``apb_prdata`` is defined
+only in the access phase of a read, as APB4 requires.
 
 Outputs are not defined at power-up or early in a reset. The ``clk`` domain's
 outputs take their reset values by the eighth rising edge of ``clk`` with

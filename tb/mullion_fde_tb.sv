@@ -1528,11 +1528,13 @@ module mullion_fde_tb;
     watchdog_cycles = 70000;
     ready_seen = 0;
     start = cycle;
+    $display("FIGURE idle_from_ns %0d", longint'($realtime));
     while (cycle - start < 50000) begin
       @(negedge clk);
       if (!s_axis_tready) fail("s_axis_tready low while idle");
       if (m_axis_tvalid) fail("m_axis_tvalid high while idle");
     end
+    $display("FIGURE idle_to_ns %0d", longint'($realtime));
   endtask
 
   initial begin
