@@ -1,10 +1,14 @@
 include = "signoff/mullion_fde.limits.toml"
 design  = "design.json"
 
+# At 160,000 cells the proofs and simulations run several times longer than
+# the default time-outs allow for
+patience = 3
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +38,12 @@ name = "fakeram7_256x256"
 # A workload is chosen with -D power_run=power_camera -D power_window=camera.
 # Its window is the pair of FIGURE lines <window>_from_ns and <window>_to_ns
 # that the run prints.
+#
+# The build folder of the flow run is chosen with -D build=build/backend.
 [vars]
 power_run    = "power_full"
 power_window = "full"
+build        = "build/flow"
 
 [power]
 workload = "test=$power_run"
