@@ -165,10 +165,14 @@ set_output_delay {*}$pclk_io -min 0 $apb_scan_out
 # Resets
 # ==============================================================================
 
-set_input_delay {*}$clk_io  -max [expr {0.4 * $clk_period}]  [get_ports rst_n]
-set_input_delay {*}$clk_io  -min 0                           [get_ports rst_n]
-set_input_delay {*}$pclk_io -max [expr {0.4 * $pclk_period}] [get_ports presetn]
-set_input_delay {*}$pclk_io -min 0                           [get_ports presetn]
+# The resets are bounded by set_max_delay below, which ignores clock latency,
+# so their outside delay counts from the clock's source edge and not from the
+# registers' mean arrival. With the tree built, a reference pin would add its
+# latency to the bound.
+set_input_delay -clock clk  -max [expr {0.4 * $clk_period}]  [get_ports rst_n]
+set_input_delay -clock clk  -min 0                           [get_ports rst_n]
+set_input_delay -clock pclk -max [expr {0.4 * $pclk_period}] [get_ports presetn]
+set_input_delay -clock pclk -min 0                           [get_ports presetn]
 
 # rst_n is asynchronous to clk and enters through a two-flop synchronizer, so
 # it has no edge to be timed against. Its path to the first stage, outside

@@ -13,8 +13,8 @@ set_thread_count $::env(FLOW_THREADS)
 # ==============================================================================
 
 # A stage that sets flow_corners (for example {ss SS ff FF}) before sourcing
-# this file times those corners together. The macro's typical view serves
-# every corner.
+# this file times those corners together. Each corner takes the files of the
+# slow corner's release.
 source $platform_dir/liberty_suppressions.tcl
 if {[info exists ::flow_corners]} {
     define_corners {*}[dict keys $::flow_corners]
@@ -26,11 +26,23 @@ foreach {corner process} $corner_list {
     set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty {*}$corner_option \
-                [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]] end]
+            set slow [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] end]
+            read_liberty {*}$corner_option [string map [list _SS_ _${process}_] $slow]
         }
     }
-    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro_master.lib
+    # The macro has a typical view only. OpenSTA reads a library name once,
+    # so every corner after the first reads a run-time copy under its own name.
+    set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+    if {$corner ne "" && $corner ne [lindex $corner_list 0]} {
+        set handle [open $macro_lib]
+        set text   [read $handle]
+        close $handle
+        set macro_lib $flow_build/${macro_master}_$corner.lib
+        set handle [open $macro_lib w]
+        puts -nonewline $handle [regsub {library\s*\(\s*\w+\s*\)} $text "library(${macro_master}_$corner)"]
+        close $handle
+    }
+    read_liberty {*}$corner_option $macro_lib
 }
 
 # ==============================================================================
