@@ -430,11 +430,19 @@ module regs
   logic [31:0] prdata_q;
   logic        pslverr_q;
 
-  // No reset: an access in the first cycles after presetn rises still falls
-  // inside the synchronized reset, and must read the reset values.
+  // The read data has no reset: an access in the first cycles after presetn
+  // rises still falls inside the synchronized reset, and must read the reset
+  // values. The error response is reset, so that it is never unknown.
   always_ff @(posedge pclk) begin
     if (setup_phase) begin
-      prdata_q  <= (!apb_pwrite && !core_error) ? read_data : '0;
+      prdata_q <= (!apb_pwrite && !core_error) ? read_data : '0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      pslverr_q <= 1'b0;
+    end else if (setup_phase) begin
       pslverr_q <= core_error;
     end
   end
