@@ -20,4 +20,5 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps    Overflow 
 04   2ebeed5     detailed placement  -55       -7.8         not run    not run   n/a    24,100      ``04_sized_core.rst``
 05   83ee38b     detailed placement  -56       -13.4        not run    not run   n/a    24,212      ``05_registered_guard.rst``
 06   bf33b74     detailed placement  -4        -0.007       not run    not run   n/a    24,601      ``06_no_fanout_limit.rst``
+07   b0fa849     global route (cut)  -349      -1.4         -136       not read  n/a    not read    ``07_first_tree.rst``
 ===  ==========  ==================  ========  ===========  =========  ========  =====  ==========  ===============================
