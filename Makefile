@@ -35,7 +35,7 @@ lock:
 SIGNOFF_CORES ?= 8
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(OUT)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(OUT)/bench
 
 early: place_global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out $(OUT)/early

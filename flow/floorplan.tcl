@@ -23,8 +23,6 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # Core size
 # ==============================================================================
 
-set utilization 0.54
-set aspect      4.0
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} { set site $found }
 }
@@ -52,27 +50,23 @@ if {[llength $macros] != 10} {
     stop_flow "found [llength $macros] $macro_master instances, expected 10"
 }
 
-# Taps are counted in the utilization, so their area is estimated from a first
-# pass of the core size and the core is sized again.
+# The outline was fixed at RTL freeze: 54% of the core taken by cells, taps
+# and macros as placed at that point, as a 4:1 rectangle on the site grid.
+set core_width  626.40
+set core_height 156.60
+set rows        [expr {round($core_height / $row_height)}]
 set tap [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
-set tap_total 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set core_area   [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-    set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-    set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-    set rows        [expr {round($core_height / $row_height)}]
-    set tap_total   [expr {$rows * (ceil($core_width / $tap_pitch) + 2) * $tap_area}]
-}
+set tap_area  [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
+set tap_total [expr {$rows * (ceil($core_width / $tap_pitch) + 2) * $tap_area}]
+set estimate  [expr {($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
+puts [format "Floorplan: synthesized cells, macros and taps take %.1f%% of the core" [expr {100 * $estimate}]]
 
 set margin 2.16
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 # Synthesis leaves buffer chains on wide fanouts, one buffer behind the
-# other. They are removed here, after the core is sized from the synthesized
-# area, so that repair rebuilds them as trees and the placed utilization stays
-# near the target.
+# other. They are removed here, so that repair rebuilds them as trees.
 remove_buffers
 
 initialize_floorplan -site asap7sc7p5t \
