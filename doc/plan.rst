@@ -598,10 +598,21 @@ at 1 and runs both clocks at 10 ns.
 ===========
 
 The outline is a 4:1 rectangle at 54% utilization (cells, taps and macros
-over the core), computed from the synthesized cell area and fixed at RTL
-freeze. The plan's estimate was about 500 x 125 um. With the synthesized
-design at 161,555 cells, run 04 gives a core of 606.96 x 151.74 um (die
-611.28 x 156.06 um), 56.9% used after repair.
+over the core), fixed at RTL freeze (RTL commit 95f5d55). Run 08 placed
+that RTL with 24,601 um2 of standard cells, 324 um2 of taps and 27,930 um2
+of macros, 52,854 um2 in all. At 54% this needs a core of 97,879 um2, which
+on the site grid (0.054 um sites, 0.27 um rows) gives the outline below.
+
+==========================  ======================  ==============
+Figure                      Value                   Area
+==========================  ======================  ==============
+Core                        626.40 x 156.60 um      98,094 um2
+Die (2.16 um margin)        630.72 x 160.92 um      101,495 um2
+Utilization at run 08       53.9% of the core
+==========================  ======================  ==============
+
+The plan's first estimate was about 500 x 125 um, for a design of about
+50,000 cells.
 
 The table below gives the regions of the strip.
 
