@@ -20,25 +20,47 @@ specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-The design is not signed off. The RTL is complete and passes its testbench,
-and the flow runs through placement. Clock tree, routing, GDS and the full
-sign-off run are not done yet, so every layout, power and timing target below
-is open. The figures come from commit bf33b74 (RTL 83ee38b) unless a row says otherwise.
+The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
+101,495 um2; plan section 7). The flow runs through detailed placement, and
+the scan stitch, clock tree and repair stages exist. The first trial of the
+tree (run 07) was stopped in hold repair and global routing, so routing, the
+GDS and the full sign-off run are not done, and every layout, power and
+post-tree timing target below is open. The figures come from commit 94e89f9
+(RTL 95f5d55) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -4 ps, TNS -7 ps after placement, estimated parasitics, ideal clocks | run 06 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -31 ps, TNS -1.6 ns after placement, estimated parasitics, ideal clocks | run 08 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 212 ps at SS, SRAMs -4 to 88 ps early at FF, port registers up to 126 ps off | run 07 (RTL 83ee38b) |
+| Hold at FF | no negative slack | -165 ps before repair, -136 ps when repair was stopped | run 07 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
-| Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,667 (161,573 with buffers and ties), 157,197 placed | `signoff` size check, run 06 |
-| Outline | 4:1 rectangle at 54% | core 608.04 x 152.01 um, 57.2% after repair | run 06 (not frozen) |
-| SLVT cells | at most 32% | 16.4% (25,765 of 157,197) | run 06 |
-| Gated flops | at least 90% | 93.6% on a generic synthesis of the RTL, not yet on the netlist | unit counts |
-| Bench | every run passes | 12 of 12 | `make bench` |
+| Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,667 (161,573 with buffers and ties), 157,294 placed | `signoff` size check, run 08 |
+| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze | run 08 |
+| SLVT cells | at most 32% | 15.2% (23,888 of 157,294) | `make cells_clocks_check`, run 08 |
+| Gated flops | at least 90% | 92.3% (26,624 of 28,834) | `make cells_clocks_check`, run 08 |
+| Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
+| Gate-level runs | every run from every start | 48 of 48 on the synthesized netlist of RTL 83ee38b; final netlist not run | `signoff run --only gatesim` |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `make bench` |
-| Coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
-| Hold at FF, clock skew, routing, DRC, LVS, static drop, power ratios | as the limits | not run | |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | `make bench` |
+| Crossings | every crossing listed and of its scheme | 8 of 8 on the run 06 placement | `signoff run --only crossings` |
+| Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
+| Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
+| Routing, DRC, LVS, static drop, power ratios | as the limits | not run | |
+
+## Own checks
+
+`signoff` judges the design. The project's own scripts in `scripts/checks/`
+cover only what it does not measure: a scan shift simulation through all 16
+chains, a four-state reset simulation of the final netlist, the SLVT and
+gated-flop shares, clock insertion, skew and the SRAM clock offset, and the
+two power ratios from three `signoff` power runs. `make own_checks` runs
+them on `build/flow`, and `make own_checks_bad` shows each of them failing on
+a bad input. `scripts/check_floorplan.py` holds the placed design to the
+floorplan and scan targets.
 
 ## Tools
 
@@ -53,13 +75,13 @@ The test command is `make ci`. `.ci/run` calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model checks, `signoff run --only lock,design,bench,mutants`, synthesis to global placement, `signoff run --early` on the placed database, floorplan check |
-| `make bench` | the `signoff` bench and mutant checks alone |
+| `make ci` | model checks, `signoff run --only lock,design,bench,mutants,coverage`, synthesis to global placement, `signoff run --early` on the placed database, floorplan check |
+| `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, repair and detailed placement |
 | `make timing` | placed timing at the slow corner into `build/flow/timing.rpt` |
 | `make unit_map` | the layout picture by unit from `MAP_DB` |
 | `make cases` | regenerates the test cases from the reference model |
-| `make signoff` | the full sign-off run |
+| `make signoff` | the full sign-off run, then the own checks |
 
 `build/` holds every generated file and is never committed. Runs are recorded
 in `runs/`.
