@@ -32,14 +32,14 @@ post-tree timing target below is open. The figures come from commit 94e89f9
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -31 ps, TNS -1.6 ns after placement, estimated parasitics, ideal clocks | run 08 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -1.4 ps, TNS -4 ps after placement in the frozen outline, estimated parasitics, ideal clocks | run 09 |
 | Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 212 ps at SS, SRAMs -4 to 88 ps early at FF, port registers up to 126 ps off | run 07 (RTL 83ee38b) |
 | Hold at FF | no negative slack | -165 ps before repair, -136 ps when repair was stopped | run 07 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
 | Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,667 (161,573 with buffers and ties), 157,294 placed | `signoff` size check, run 08 |
-| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze | run 08 |
+| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 53.9% placed | runs 08, 09 |
 | SLVT cells | at most 32% | 15.2% (23,888 of 157,294) | `make cells_clocks_check`, run 08 |
 | Gated flops | at least 90% | 92.3% (26,624 of 28,834) | `make cells_clocks_check`, run 08 |
 | Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
