@@ -7,6 +7,94 @@ source flow/common.tcl
 source flow/clock_report.tcl
 
 read_db $flow_build/cts.odb
+
+# ==============================================================================
+# Scan order by clock branch
+# ==============================================================================
+
+# Neighbours in a chain that hang on different leaves of the tree see its
+# skew on their QN to SI hop, and such hops led the 19,600 hold misses after
+# the tree. Inside each chain the flops are regrouped by the net that clocks
+# them, each group where its members sat on average. The first and last flop
+# stay, so that the chain table written at stitching remains valid.
+set block [ord::get_db_block]
+
+proc chain_from {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+    }
+    set net   [[$buffer findITerm Y] getNet]
+    set order {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $order
+}
+
+set table [dict create]
+set handle [open $flow_build/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\d+)\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)} $line -> chain length first last]} {
+        dict set table $chain [list $length $first $last]
+    }
+}
+close $handle
+
+set group_gap 40
+for {set chain 0} {$chain < 16} {incr chain} {
+    set order [chain_from "scan_in\[$chain\]"]
+    if {[list [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]] ne [dict get $table $chain]} {
+        stop_flow "chain $chain does not match $flow_build/scan_chains.txt"
+    }
+    set inner [lrange $order 1 end-1]
+
+    # A clock net whose flops come back on the return leg, or further on,
+    # forms a new group there, so that no hop crosses the band
+    set groups [dict create]
+    set last   [dict create]
+    set index 0
+    foreach inst $inner {
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $last $clock_net] || $index - [lindex [dict get $last $clock_net] 0] > $group_gap} {
+            dict set last $clock_net [list $index "$clock_net $index"]
+        } else {
+            dict set last $clock_net [list $index [lindex [dict get $last $clock_net] 1]]
+        }
+        dict lappend groups [lindex [dict get $last $clock_net] 1] [list $index $inst]
+        incr index
+    }
+    set ranked {}
+    dict for {clock_net members} $groups {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 0] }
+        lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set new_order [list [lindex $order 0]]
+    foreach entry [lsort -real -index 0 $ranked] {
+        foreach member [lindex $entry 1] { lappend new_order [lindex $member 1] }
+    }
+    lappend new_order [lindex $order end]
+    if {[llength $new_order] != [llength $order]} {
+        stop_flow "chain $chain: [llength $new_order] flops after regrouping, [llength $order] before"
+    }
+
+    for {set position 1} {$position < [llength $new_order]} {incr position} {
+        set previous [lindex $new_order [expr {$position - 1}]]
+        set si [[lindex $new_order $position] findITerm SI]
+        $si disconnect
+        $si connect [[$previous findITerm QN] getNet]
+    }
+    puts "\[flow\] chain $chain: [llength $order] flops in [dict size $groups] clock groups"
+}
+
 set ::clock_tree_built 1
 read_constraints
 stage_settings

@@ -117,3 +117,38 @@ scan_stitch: $(PLACE_TARGET)
 	@$(RUN_STAGE) scan_stitch --in $(FLOW_BUILD)/placed.odb flow/scan_stitch.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/scan_stitched.odb $(FLOW_BUILD)/scan_stitched.v $(FLOW_BUILD)/scan_chains.txt \
 	  -- $(OPENROAD) flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+BACKEND_COMMON = $(FLOW_COMMON) flow/clock_report.tcl
+
+cts: scan_stitch
+	@$(RUN_STAGE) cts --in $(FLOW_BUILD)/scan_stitched.odb flow/cts.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/cts.odb -- $(OPENROAD) flow/cts.tcl
+	@$(RUN_STAGE) cts_repair --in $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/scan_chains.txt flow/cts_repair.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/cts_repaired.odb -- $(OPENROAD) flow/cts_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: cts
+	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
+	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl $(FLOW_COMMON) \
+	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# GDS and final timing
+# ------------------------------------------------------------------------------
+
+gds: route
+	@$(RUN_STAGE) gds --in $(FLOW_BUILD)/final.def flow/stream_gds.py --out $(FLOW_BUILD)/final.gds -- \
+	  env QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_BUILD)/final.def \
+	  -rd gds_file=$(FLOW_BUILD)/final.gds -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py
+
+final_timing: route
+	@$(RUN_STAGE) final_timing --in $(FLOW_BUILD)/final.odb flow/final_timing.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/final_timing.rpt -- $(OPENROAD) flow/final_timing.tcl
