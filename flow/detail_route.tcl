@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------------------
+# detail_route.tcl : detailed routing, fill and the final database
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $flow_build/global_routed.odb
+stage_settings
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+set drc_report $flow_build/route_drc.rpt
+detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires above them
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+
+utl::teeStringBegin
+set failed [catch {check_placement -verbose} message]
+set log [utl::teeStringEnd]
+if {$failed || [regexp {ERROR|violation} $log]} {
+    stop_flow "check_placement: $message"
+}
+
+# ==============================================================================
+# Outputs
+# ==============================================================================
+
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "\[flow\] detailed route: $markers markers"
+
+write_db  $flow_build/final.odb
+write_def $flow_build/final.def
