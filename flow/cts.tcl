@@ -139,7 +139,7 @@ proc tap_arrivals {root_net corner} {
 # that drives registers) is moved to the free tree net whose arrival brings
 # the mean of its registers nearest to the mean of all, within 80 um.
 set clk_root        [[$block findBTerm clk] getNet]
-set balance_passes  2
+set balance_passes  3
 set balance_reach   80.0
 set balance_gain    8.0
 set balance_loads   4
@@ -185,17 +185,21 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         set now    [clock_arrival [get_pins [$input getName]] ss max]
         if {$now eq ""} continue
         set wanted [expr {$now + $error}]
-        set gate   [regexp {^ICG} [[$driver getMaster] getName]]
-        set own    [[$driver findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
 
-        # A buffer only takes nets that arrive before its own output, so
-        # that no move closes a loop
-        set latest [expr {$gate ? 1e9 : [clock_arrival [get_pins [$driver getName]/Y] ss max]}]
+        # A branch only takes nets of the tree above the branches and not
+        # below itself, so that moves neither compound nor close a loop
+        set below [dict create]
+        if {![regexp {^ICG} [[$driver getMaster] getName]]} {
+            foreach tap [tree_taps [[$driver findITerm Y] getNet]] {
+                dict set below [[lindex $tap 0] getName] 1
+            }
+        }
         set best ""
         set best_cost [expr {abs($error)}]
         foreach tap $taps {
             lassign $tap tap_driver tap_net time
-            if {$tap_net eq $own || $tap_net eq [$input getNet] || $time >= $latest} continue
+            set tap_name [$tap_driver getName]
+            if {[dict exists $branches $tap_name] || [dict exists $below $tap_name] || $tap_net eq [$input getNet]} continue
             if {[dict exists $added [$tap_net getName]] && [dict get $added [$tap_net getName]] >= $balance_loads} continue
             set distance [distance_um $tap_driver $driver]
             if {$distance > $balance_reach} continue
@@ -225,7 +229,7 @@ report_clock_figures {ss ff}
 # to it among those early enough. Its clock must reach the pin at least 40 ps
 # before the registers that launch into it, late against early at FF with
 # OCV, which gives the macro inputs their 50 ps of hold without delay cells.
-# The buffer's delay is first estimated and then measured for a second pass.
+# The buffer's delay is first estimated, then measured for two more passes.
 set sram_early    40.0
 set sram_margin   10.0
 set branch_buffer BUFx12f_ASAP7_75t_L
@@ -237,7 +241,8 @@ foreach {inst net_name} $sram_clocks {
     dict set sram_delays [$inst getName] 15.0
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
+set sram_passes 3
+for {set pass 0} {$pass < $sram_passes} {incr pass} {
     set taps [tap_arrivals $clk_root ff]
     foreach {inst net_name} $sram_clocks {
         set name [$inst getName]
