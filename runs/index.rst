@@ -23,4 +23,5 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps    Overflow 
 07   b0fa849     global route (cut)  -349      -1.4         -136       not read  n/a    not read    ``07_first_tree.rst``
 08   95f5d55     detailed placement  -31       -1.6         not run    not run   n/a    24,601      ``08_frozen_rtl.rst``
 09   94e89f9     detailed placement  -1.4      -0.004       not run    not run   n/a    24,650      ``09_frozen_outline.rst``
+10   91024a0     repair after tree   -11.7     -0.12        -110       not run   n/a    not read    ``10_tree_frozen.rst``
 ===  ==========  ==================  ========  ===========  =========  ========  =====  ==========  ===============================

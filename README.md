@@ -24,17 +24,17 @@ The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
 changes need a reason from a report, a review or a failing test. The outline
 is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
 101,495 um2; plan section 7). The flow runs through detailed placement, and
-the scan stitch, clock tree and repair stages exist. The first trial of the
-tree (run 07) was stopped in hold repair and global routing, so routing, the
-GDS and the full sign-off run are not done, and every layout, power and
+the scan stitch, clock tree and repair stages have run on the frozen design
+(run 10). Routing has only been tried on an older tree (runs 07 and 10), so
+the GDS and the full sign-off run are not done, and every layout, power and
 post-tree timing target below is open. The figures come from commit 94e89f9
 (RTL 95f5d55) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS | 1.0 GHz, no negative slack | WNS -1.4 ps, TNS -4 ps after placement in the frozen outline, estimated parasitics, ideal clocks | run 09 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 212 ps at SS, SRAMs -4 to 88 ps early at FF, port registers up to 126 ps off | run 07 (RTL 83ee38b) |
-| Hold at FF | no negative slack | -165 ps before repair, -136 ps when repair was stopped | run 07 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 167 ps at SS, SRAMs 39 to 75 ps early at FF, 7 port registers up to 82 ps off; slew not read | run 10 |
+| Hold at FF | no negative slack | -110 ps (TNS -18.2 ns) after repair, setup -11.7 ps at SS, estimated parasitics | run 10 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
