@@ -619,10 +619,12 @@ The table below gives the regions of the strip.
 ==========================  ==================================================================
 Region                      Content
 ==========================  ==================================================================
-South edge, about 440 um    ten macros as five facing pairs (MY beside R0), pins inward, flush
-                            with the core edge
+South edge, 448 um          ten macros as five facing pairs (MY beside R0), pins inward, flush
+                            with the core edge, the pairs back to back in one block centred on
+                            the strip
 Pair channels, about 20 um  macro input registers, arbiters, read registers
-North band, about 40 um     logic over the whole strip
+North band, about 70 um     logic over the whole strip
+Ends, about 89 um each      full-height room beside the macro block
 West end                    ``pix_in``, ``pyramid``, write data head
 Centre                      ``sched``, ``detect``, ``nms``, ``xscale``, ``desc`` with its
                             compare lanes
@@ -637,6 +639,17 @@ SoC's M8 and M9 grid.
 
 Read data is registered beside each macro, then again at its consumer up to
 about 250 um away. Every macro input has a register stage in its pair channel.
+
+Over a macro, M1 to M4 are blocked, so M6 is the only horizontal layer across
+the macro band. Runs 05 to 10 spread the pairs over the whole strip, and the
+placer filled the gaps between their backs with logic whose horizontal nets
+crossed a macro on M6. In the trial route of the run 04 tree, 18,429 of the
+20,032 overflow in the congestion report were horizontal, nearly all of them
+in that band. From run 12 the pairs stand back to back, halo against halo
+(4 um apart), so the band has no gaps between pairs, and the ends of the
+strip have full-height room for the port units. Run 11 kept the spread pairs
+and emptied the gaps instead, which lost about 15,000 um2 of placeable area
+and the timing with it.
 
 8 Budgets
 =========

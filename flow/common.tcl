@@ -64,6 +64,15 @@ proc stage_settings {} {
 # Checks
 # ==============================================================================
 
+# Legalization. A repair buffer dropped over the middle of the macro block,
+# where two pairs stand back to back, is up to 35 um across and 86 um down
+# from the nearest row. The stock limit of 500 sites and 100 rows (27 um
+# each way) left one such buffer unplaced (DPL-0036) in run 12, as it left
+# three in a gap in run 11. The limits here are in um.
+proc legalize {} {
+    detailed_placement -max_displacement {40 90}
+}
+
 proc stop_flow {message} {
     puts "FLOW ERROR: $message"
     exit 1

@@ -59,7 +59,7 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
-detailed_placement
+legalize
 
 # ==============================================================================
 # Propagated clocks
@@ -230,8 +230,10 @@ report_clock_figures {ss ff}
 # before the registers that launch into it, late against early at FF with
 # OCV, which gives the macro inputs their 50 ps of hold without delay cells.
 # The buffer's delay is first estimated, then measured for two more passes.
+# The margin covers what repair after the tree takes back: with 10 ps, run 10
+# ended with one macro at 39.2 ps.
 set sram_early    40.0
-set sram_margin   10.0
+set sram_margin   20.0
 set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_master [$db findMaster $branch_buffer]
 
@@ -295,7 +297,7 @@ for {set pass 0} {$pass < $sram_passes} {incr pass} {
         puts [format "\[flow\] pass %d: %s on %s (%.1f ps at FF, target %.1f, %.0f um)" $pass $name \
             [$driver getName] $time $target [distance_um $driver $inst]]
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
 
     # Measured buffer and wire delay for the next pass
@@ -309,7 +311,7 @@ for {set pass 0} {$pass < $sram_passes} {incr pass} {
 }
 
 global_connect
-detailed_placement
+legalize
 write_db $flow_build/cts.odb
 
 # ==============================================================================

@@ -110,7 +110,7 @@ report_worst_slack -min
 # ==============================================================================
 
 repair_design -verbose
-detailed_placement
+legalize
 
 # ==============================================================================
 # Setup at SS
@@ -120,7 +120,7 @@ detailed_placement
 set setup_iterations 300
 estimate_parasitics -placement
 repair_timing -setup -max_iterations $setup_iterations -verbose
-detailed_placement
+legalize
 
 # ==============================================================================
 # Hold at FF
@@ -128,9 +128,13 @@ detailed_placement
 
 # The margin covers the gap between placement estimates and extracted wires
 set hold_margin 10
+# The platform bars the HB delay cells with every other xp67 cell. Hold
+# repair may use them: in run 10, with BUFx2 alone, it stopped after 775
+# buffers with 9,899 endpoints found and -110 ps left.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+legalize
 optimize_mirroring
 
 # ==============================================================================

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/drc_markers.tcl
 
 read_db $flow_build/global_routed.odb
 stage_settings
@@ -37,12 +38,7 @@ if {$failed || [regexp {ERROR|violation} $log]} {
 # Outputs
 # ==============================================================================
 
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set markers [drc_markers $drc_report]
 puts "\[flow\] detailed route: $markers markers"
 
 write_db  $flow_build/final.odb

@@ -83,15 +83,25 @@ puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $c
 
 # Five facing pairs along the south edge. The left macro of a pair is
 # mirrored (MY) so that both face the channel between them with their pins.
+# The pairs stand back to back, halo against halo, in one block centred on
+# the strip, which leaves full-height room at both ends for the port units.
+# Over a macro M1 to M4 are blocked, so M6 is the one horizontal layer across
+# the macro band. Runs 05 to 10 spread the pairs over the whole strip, and
+# the placer filled the gaps between their backs with logic whose horizontal
+# nets had to cross a macro on M6: in the trial route of the run 04 tree,
+# 18,429 of the 20,032 overflow in the congestion report were horizontal,
+# nearly all in that band.
 set channel    20.0
 set halo       2.0
 set macro_w    [um [[[lindex $macros 0] getMaster] getWidth]]
 set macro_h    [um [[[lindex $macros 0] getMaster] getHeight]]
 set pair_width [expr {2 * $macro_w + $channel}]
-set slot       [expr {$core_width / 5.0}]
-if {$pair_width > $slot || $macro_h + 2 * $halo > $core_height} {
+set pair_pitch [expr {$pair_width + 2 * $halo}]
+set block_width [expr {5 * $pair_width + 4 * 2 * $halo}]
+if {$block_width > $core_width || $macro_h + 2 * $halo > $core_height} {
     stop_flow "the macro pairs do not fit a core of $core_width x $core_height um"
 }
+set block_left [expr {$margin + ($core_width - $block_width) / 2.0}]
 
 proc on_site {x} {
     return [expr {$::margin + round(($x - $::margin) / $::site_width) * $::site_width}]
@@ -100,7 +110,7 @@ proc on_site {x} {
 set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros]
 set halo_dbu [ord::microns_to_dbu $halo]
 for {set pair 0} {$pair < 5} {incr pair} {
-    set left  [on_site [expr {$margin + $pair * $slot + ($slot - $pair_width) / 2.0}]]
+    set left  [on_site [expr {$block_left + $pair * $pair_pitch}]]
     set right [on_site [expr {$left + $macro_w + $channel}]]
     foreach inst [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] x [list $left $right] orient {MY R0} {
         $inst setOrient $orient
@@ -143,7 +153,10 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:* \
 # The units that hold the stream port registers are kept at their edge, so
 # that the 400 and 500 ps port budgets are not spent on wire across the strip.
 # regs stays free, because the APB budget of 4.5 ns leaves room for wire.
-set port_band 50.0
+# pix_in and kp_out take about 160 and 330 um2 before repair, and the global
+# placer keeps every other cell out of a region, so the regions are 15 um
+# wide (50 um in runs 05 to 10).
+set port_band 15.0
 set regions [list \
     west_ports [list $margin [expr {$margin + $port_band}]] {u_pix_in/} \
     east_ports [list [expr {$margin + $core_width - $port_band}] [expr {$margin + $core_width}]] {u_kp_out/}]

@@ -26,7 +26,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_SDC    = constraints/mullion_fde.sdc
 FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place_global place timing image unit_map check_floorplan bad_floorplan \
+.PHONY: synth floorplan place_global place timing image unit_map check_floorplan bad_floorplan trial_route \
         scan_stitch cts route gds final_timing
 
 # ------------------------------------------------------------------------------
@@ -137,7 +137,7 @@ cts: scan_stitch
 route: cts
 	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
-	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl $(FLOW_COMMON) \
+	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/detail_route.tcl
 
 # ------------------------------------------------------------------------------
@@ -152,3 +152,16 @@ gds: route
 final_timing: route
 	@$(RUN_STAGE) final_timing --in $(FLOW_BUILD)/final.odb flow/final_timing.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/final_timing.rpt -- $(OPENROAD) flow/final_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Trial route
+# ------------------------------------------------------------------------------
+
+# A bounded route with overflow allowed, then the GDS, from a repaired tree in
+# FLOW_BUILD (for example a copy of an earlier run's cts_repaired.odb)
+trial_route:
+	@$(RUN_STAGE) trial_route --in $(FLOW_BUILD)/cts_repaired.odb flow/trial_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
+	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/trial_route.tcl
+	@$(RUN_STAGE) gds --in $(FLOW_BUILD)/final.def flow/stream_gds.py --out $(FLOW_BUILD)/final.gds -- \
+	  env QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_BUILD)/final.def \
+	  -rd gds_file=$(FLOW_BUILD)/final.gds -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/stream_gds.py

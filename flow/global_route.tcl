@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $flow_build/congestion_repair.rpt
 global_connect
 

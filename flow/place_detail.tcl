@@ -40,7 +40,7 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 repair_design -verbose
-detailed_placement
+legalize
 
 estimate_parasitics -placement
 puts "\[flow\] after electrical repair"
@@ -56,7 +56,7 @@ write_db $flow_build/place_repaired.odb
 set repair_iterations 1000
 estimate_parasitics -placement
 repair_timing -setup -max_iterations $repair_iterations -verbose
-detailed_placement
+legalize
 optimize_mirroring
 
 estimate_parasitics -placement

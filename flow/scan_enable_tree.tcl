@@ -15,6 +15,8 @@ set trunk_fanout   6
 set enable_buffer  BUFx4_ASAP7_75t_R
 set root_buffer    BUFx12f_ASAP7_75t_R
 set enable_column  10.0
+# Longest driver-to-load span on a tree net before repeaters are added
+set repeat_span    60.0
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $enable_buffer]
@@ -37,6 +39,7 @@ proc serpentine {items column} {
 }
 
 # test_mode is constant in both modes too, and reaches both ends of the strip
+set tree_nets {}
 foreach port_name {scan_en test_mode} {
     set port [$block findBTerm $port_name]
     set root [$port getNet]
@@ -74,6 +77,7 @@ foreach port_name {scan_en test_mode} {
             [$inst findITerm Y] connect $net
             [$inst findITerm A] connect $root
             lappend next [list [$inst findITerm A] $x $y]
+            lappend tree_nets [list $net $x $y]
         }
         puts "\[flow\] $port_name level $level: [llength $next] buffers"
         set loads  $next
@@ -92,5 +96,42 @@ foreach port_name {scan_en test_mode} {
     $root_inst setPlacementStatus PLACED
     [$root_inst findITerm A] connect $root
     [$root_inst findITerm Y] connect $root_net
+    lappend tree_nets [list $root_net [ord::dbu_to_microns [$port_box xMax]] [ord::dbu_to_microns [$port_box yMin]]]
     puts "\[flow\] $port_name root buffer at the port"
 }
+
+# Both nets are constant in each mode, so repair_design leaves their slew
+# alone. A load further than repeat_span from its driver gets its own chain
+# of repeaters along the straight line between them: without them, run 10
+# had 1.31 ns of slew at SS on the test_mode tree and up to 0.82 ns on the
+# top levels of the scan_en tree.
+set repeaters 0
+foreach entry $tree_nets {
+    lassign $entry net x0 y0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x1  [ord::dbu_to_microns [$box xMin]]
+        set y1  [ord::dbu_to_microns [$box yMin]]
+        set span  [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [expr {int(ceil($span / $repeat_span)) - 1}]
+        if {$count < 1} continue
+        $iterm disconnect
+        set from $net
+        for {set step 1} {$step <= $count} {incr step} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set name  "[$net getName]_rep$repeaters"
+            set inst  [odb::dbInst_create $block $master $name]
+            set chain [odb::dbNet_create $block ${name}_net]
+            $inst setLocation [ord::microns_to_dbu [expr {$x0 + $fraction * ($x1 - $x0)}]] \
+                [ord::microns_to_dbu [expr {$y0 + $fraction * ($y1 - $y0)}]]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $from
+            [$inst findITerm Y] connect $chain
+            set from $chain
+            incr repeaters
+        }
+        $iterm connect $from
+    }
+}
+puts "\[flow\] scan_en and test_mode trees: $repeaters repeaters on long spans"

@@ -239,7 +239,7 @@ if {$index != 16} {
 # ==============================================================================
 
 global_connect
-detailed_placement
+legalize
 utl::teeStringBegin
 set failed [catch {check_placement -verbose} message]
 set log [utl::teeStringEnd]

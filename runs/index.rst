@@ -24,4 +24,6 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps    Overflow 
 08   95f5d55     detailed placement  -31       -1.6         not run    not run   n/a    24,601      ``08_frozen_rtl.rst``
 09   94e89f9     detailed placement  -1.4      -0.004       not run    not run   n/a    24,650      ``09_frozen_outline.rst``
 10   91024a0     repair after tree   -11.7     -0.12        -110       not run   n/a    not read    ``10_tree_frozen.rst``
+11   none        detailed placement  -228      -74          not run    not run   n/a    not read    ``11_band_gaps.rst``
+12   see record  detailed placement  -1.16     -0.001       not run    not run   n/a    not read    ``12_macro_block.rst``
 ===  ==========  ==================  ========  ===========  =========  ========  =====  ==========  ===============================
