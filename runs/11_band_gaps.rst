@@ -3,9 +3,9 @@
    11_band_gaps.rst : placements without cells between the macro pairs
    ==========================================================================
 
-=============================================
+==============================================
 Run 11: placements with empty gaps in the band
-=============================================
+==============================================
 
 Run 11 tried to clear the horizontal overflow of the macro band by keeping
 cells out of the gaps between the backs of the macro pairs, with the pairs

@@ -3,9 +3,9 @@
    12_macro_block.rst : the macro pairs as one block
    ==========================================================================
 
-======================================
+====================================
 Run 12: the macro pairs as one block
-======================================
+====================================
 
 Run 12 places the frozen RTL (95f5d55) in the fixed outline with the five
 macro pairs back to back, halo against halo, in one block of 448 um centred

@@ -23,23 +23,29 @@ specification is `doc/plan.rst`, the ports and registers are in
 The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
 changes need a reason from a report, a review or a failing test. The outline
 is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
-101,495 um2; plan section 7). The flow runs through detailed placement, and
-the scan stitch, clock tree and repair stages have run on the frozen design
-(run 10). Routing has only been tried on an older tree (runs 07 and 10), so
-the GDS and the full sign-off run are not done, and every layout, power and
-post-tree timing target below is open. The figures come from commit 94e89f9
-(RTL 95f5d55) unless a row says otherwise.
+101,495 um2; plan section 7). Since run 12 the five macro pairs stand back
+to back in one block centred on the south edge. The flow runs through
+detailed placement, scan stitching, the clock tree and repair after it. No
+placement has yet passed global routing without overflow: a probe route of
+run 12 leaves 34,681 overflow in the macro band, down from 136,830 for the
+spread pairs of run 10. The read path is the cause: in run 12 the macro
+output nets run along the band to registers drawn toward the centre, and
+with those registers at the pins (run 13) the read select nets run from one
+pair channel to the next instead (runs 12 to 14). The GDS and the
+full sign-off run are not done, and every layout, power and routed timing
+target below is open. The figures come from commit 8985267 (RTL 95f5d55)
+unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -1.4 ps, TNS -4 ps after placement in the frozen outline, estimated parasitics, ideal clocks | run 09 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -1.16 ps, TNS -1.16 ps after placement, estimated parasitics, ideal clocks | run 12 |
 | Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 167 ps at SS, SRAMs 39 to 75 ps early at FF, 7 port registers up to 82 ps off; slew not read | run 10 |
 | Hold at FF | no negative slack | -110 ps (TNS -18.2 ns) after repair, setup -11.7 ps at SS, estimated parasitics | run 10 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
 | Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,667 (161,573 with buffers and ties), 157,294 placed | `signoff` size check, run 08 |
-| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 53.9% placed | runs 08, 09 |
+| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed | runs 08, 12 |
 | SLVT cells | at most 32% | 15.2% (23,888 of 157,294) | `make cells_clocks_check`, run 08 |
 | Gated flops | at least 90% | 92.3% (26,624 of 28,834) | `make cells_clocks_check`, run 08 |
 | Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
@@ -49,7 +55,8 @@ post-tree timing target below is open. The figures come from commit 94e89f9
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 06 placement | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
-| Routing, DRC, LVS, static drop, power ratios | as the limits | not run | |
+| Global route | no overflow | 34,681 overflow in a probe route with three extra iterations | run 12 |
+| Routing, DRC, LVS, static drop, power ratios | as the limits | not run; a bounded trial route of the run 10 tree reached 157,015 violations after its first detailed iteration and was stopped | run 10 (trial) |
 
 ## Own checks
 
