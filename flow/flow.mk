@@ -60,7 +60,7 @@ place_global: floorplan
 	  --out $(FLOW_BUILD)/place_global.odb -- $(OPENROAD) flow/place_global.tcl
 
 place: place_global
-	@$(RUN_STAGE) place_detail --in $(FLOW_BUILD)/place_global.odb flow/place_detail.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) \
+	@$(RUN_STAGE) place_detail --in $(FLOW_BUILD)/place_global.odb flow/place_detail.tcl flow/bank_wrappers.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def -- $(OPENROAD) flow/place_detail.tcl
 	@$(RUN_STAGE) check_floorplan --in $(FLOW_BUILD)/placed.odb scripts/check_floorplan.py \
 	  scripts/floorplan_facts.tcl flow/config.mk flow/flow.mk -- \

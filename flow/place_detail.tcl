@@ -11,6 +11,18 @@ stage_settings
 set block [ord::get_db_block]
 
 # ==============================================================================
+# Bank registers
+# ==============================================================================
+
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+source flow/bank_wrappers.tcl
+
+# ==============================================================================
 # Electrical repair
 # ==============================================================================
 

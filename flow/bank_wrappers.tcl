@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------------------
+# bank_wrappers.tcl : bank registers beside their macro pins, channels cleared
+# ------------------------------------------------------------------------------
+
+# Sourced by place_detail.tcl before repair. The plan (section 7) registers
+# read data beside each macro and every macro input in its pair channel.
+# Global placement does neither on its own: in run 12 it drew the read data
+# registers of all ten banks toward the centre of the strip, and in a probe
+# route 6,475 of the 9,386 overflowing cells of the macro band carried a
+# macro output net. With only the registers moved to the pins (run 13), the
+# read select gates stayed in the channels and each pulled a neighbouring
+# channel's read data across a macro pair on M6 (53,046 overflow). Over a
+# macro M6 is the one horizontal layer.
+#
+# So each cell that a macro signal pin reaches directly (a read data
+# register, or the register or inverter that drives a write data, address or
+# enable pin) is put in the channel at the pin's height, nearest the macro,
+# and held there. The channels are then blocked and global placement runs
+# again from the current positions, which moves every other cell out of
+# them. The blockages go before legalization, so that repair buffers may
+# still use the channels. Run 15 left 2,148 overflow in the probe route.
+# The port regions are released first: the global placer counts a
+# blockage's whole area against every region (run 11).
+
+set wrapper_pitch 1.6
+set wrapper_slot  3.4
+
+proc wrapper_site {x y} {
+    set site_w [expr {[$::site getWidth] / double($::dbu)}]
+    set row_h  [expr {[$::site getHeight] / double($::dbu)}]
+    set core   [$::block getCoreArea]
+    set x0 [expr {[$core xMin] / double($::dbu)}]
+    set y0 [expr {[$core yMin] / double($::dbu)}]
+    return [list [expr {$x0 + round(($x - $x0) / $site_w) * $site_w}] \
+                 [expr {$y0 + floor(($y - $y0) / $row_h) * $row_h}]]
+}
+
+# The cells of one macro pin, nearest the pin first: the loads of an output,
+# or the driver of an input and, behind an inverter or buffer, its driver
+proc wrapper_chain {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    set chain {}
+    if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} {
+                lappend chain [$other getInst]
+            }
+        }
+        return $chain
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+            lappend chain $driver
+            if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+                set input [[$driver findITerm A] getNet]
+                if {$input ne "NULL" && [llength [$input getITerms]] == 2} {
+                    foreach upstream [$input getITerms] {
+                        if {[$upstream isOutputSignal]} { lappend chain [$upstream getInst] }
+                    }
+                }
+            }
+        }
+    }
+    return $chain
+}
+
+set dbu   [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} { set site $found }
+}
+set halo_um 2.0
+set moved 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    set box [$macro getBBox]
+    # MY faces east, R0 faces west
+    if {[$macro getOrient] eq "MY"} {
+        set edge [expr {[$box xMax] / double($dbu) + $halo_um}]
+        set step 1.0
+    } else {
+        set edge [expr {[$box xMin] / double($dbu) - $halo_um}]
+        set step -1.0
+    }
+    set index 0
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(rd_out|wd_in|addr_in|ce_in|we_in)} $pin]} continue
+        set pin_box [$iterm getBBox]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set slot    [expr {$index % 2}]
+        set depth   0
+        foreach inst [wrapper_chain $iterm] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+            set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+            set offset [expr {$slot * $wrapper_slot + $depth * $wrapper_pitch}]
+            set x [expr {$step > 0 ? $edge + $offset : $edge - $offset - $width}]
+            lassign [wrapper_site $x $pin_y] x y
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            incr depth
+            incr moved
+        }
+        incr index
+    }
+}
+puts "\[flow\] bank wrappers: $moved cells moved beside their macro pins"
+if {$moved == 0} {
+    stop_flow "no bank register found at a macro pin"
+}
+
+
+# ==============================================================================
+# Hold the registers, block the channels, place the rest again
+# ==============================================================================
+
+proc wrapper_cells {} {
+    set cells {}
+    foreach macro [$::block getInsts] {
+        if {[[$macro getMaster] getName] ne $::macro_master} continue
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^(rd_out|wd_in|addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]]} continue
+            foreach inst [wrapper_chain $iterm] { lappend cells $inst }
+        }
+    }
+    return $cells
+}
+
+foreach inst [wrapper_cells] { $inst setPlacementStatus FIRM }
+
+# One blockage over each channel, between the halos, up to the halo's top
+set boxes {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    set box [$macro getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set boxes [lsort -integer -index 0 $boxes]
+set halo_dbu [expr {round($halo_um * $dbu)}]
+set blockages {}
+for {set pair 0} {$pair < 5} {incr pair} {
+    set left  [lindex $boxes [expr {2 * $pair}]]
+    set right [lindex $boxes [expr {2 * $pair + 1}]]
+    lappend blockages [odb::dbBlockage_create $block \
+        [expr {[lindex $left 1] + $halo_dbu}] [lindex $left 2] \
+        [expr {[lindex $right 0] - $halo_dbu}] [expr {[lindex $left 3] + $halo_dbu}]]
+}
+global_placement -skip_initial_place -density 0.60 -skip_io
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+foreach inst [wrapper_cells] { $inst setPlacementStatus PLACED }
+puts "\[flow\] bank wrappers: channels cleared by global placement from the current positions"

@@ -24,28 +24,27 @@ The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
 changes need a reason from a report, a review or a failing test. The outline
 is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
 101,495 um2; plan section 7). Since run 12 the five macro pairs stand back
-to back in one block centred on the south edge. The flow runs through
-detailed placement, scan stitching, the clock tree and repair after it. No
-placement has yet passed global routing without overflow: a probe route of
-run 12 leaves 34,681 overflow in the macro band, down from 136,830 for the
-spread pairs of run 10. The read path is the cause: in run 12 the macro
-output nets run along the band to registers drawn toward the centre, and
-with those registers at the pins (run 13) the read select nets run from one
-pair channel to the next instead (runs 12 to 14). The GDS and the
-full sign-off run are not done, and every layout, power and routed timing
-target below is open. The figures come from commit 8985267 (RTL 95f5d55)
-unless a row says otherwise.
+to back in one block centred on the south edge, and since run 15 the bank
+registers sit at their macro pins with the rest of the logic placed out of
+the pair channels. The flow runs through detailed placement, scan
+stitching, the clock tree and repair after it. A probe route of the run 15
+placement leaves 2,148 overflow, against 34,681 for run 12 and 136,830 for
+the spread pairs of run 10 (runs 11 to 15 give the causes). No database has
+yet been through the route stage, so the GDS and the full sign-off run are
+not done, and every layout, power and routed timing target below is open.
+The figures come from the commit of this README (RTL 95f5d55) unless a row
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -1.16 ps, TNS -1.16 ps after placement, estimated parasitics, ideal clocks | run 12 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -34.1 ps, TNS -1.27 ns after placement, estimated parasitics, ideal clocks (run 12: -1.16 ps without the channel step) | run 15 |
 | Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 167 ps at SS, SRAMs 39 to 75 ps early at FF, 7 port registers up to 82 ps off; slew not read | run 10 |
 | Hold at FF | no negative slack | -110 ps (TNS -18.2 ns) after repair, setup -11.7 ps at SS, estimated parasitics | run 10 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
 | Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,667 (161,573 with buffers and ties), 157,294 placed | `signoff` size check, run 08 |
-| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed | runs 08, 12 |
+| Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed (run 12) | runs 08, 12 |
 | SLVT cells | at most 32% | 15.2% (23,888 of 157,294) | `make cells_clocks_check`, run 08 |
 | Gated flops | at least 90% | 92.3% (26,624 of 28,834) | `make cells_clocks_check`, run 08 |
 | Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
@@ -55,7 +54,7 @@ unless a row says otherwise.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 06 placement | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | 34,681 overflow in a probe route with three extra iterations | run 12 |
+| Global route | no overflow | 2,148 overflow in a probe route with three extra iterations (run 12: 34,681) | run 15 |
 | Routing, DRC, LVS, static drop, power ratios | as the limits | not run; a bounded trial route of the run 10 tree reached 157,015 violations after its first detailed iteration and was stopped | run 10 (trial) |
 
 ## Own checks
