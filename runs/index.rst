@@ -28,7 +28,7 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 12   8985267     detailed placement  -1.16     -0.001       not run      34,681 *    n/a    not read    ``12_macro_block.rst``
 13   none        detailed placement  -32       -0.036       not run      53,046 *    n/a    not read    ``13_bank_wrappers.rst``
 14   none        detailed placement  -7.5      -0.011       not run      293,752 *   n/a    not read    ``13_bank_wrappers.rst``
-15   see record  detailed placement  -34.1     -1.27        not run      2,148 *     n/a    not read    ``15_channels_cleared.rst``
+15   8320546     detailed placement  -34.1     -1.27        not run      2,148 *     n/a    not read    ``15_channels_cleared.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
