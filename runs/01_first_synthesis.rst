@@ -3,9 +3,9 @@
    01_first_synthesis.rst : first synthesis of the full design
    ==========================================================================
 
-===============================
+=======================
 Run 01: first synthesis
-===============================
+=======================
 
 The first synthesis of the whole design (ORFS Yosys with the slang front end,
 SS corner, LVT, RVT and SLVT, ``LANES`` = 256) gave 177,393 cells against a

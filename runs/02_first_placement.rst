@@ -3,9 +3,9 @@
    02_first_placement.rst : first placement of the full design
    ==========================================================================
 
-================================
+=======================
 Run 02: first placement
-================================
+=======================
 
 The first placement ran the flow of ``flow/`` on the synthesis of run 01
 after the detector read change (164,244 cells, ``LANES`` = 256): floorplan at

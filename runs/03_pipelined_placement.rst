@@ -3,9 +3,9 @@
    03_pipelined_placement.rst : placement after the first timing fixes
    ==========================================================================
 
-==================================
+====================================
 Run 03: placement after timing fixes
-==================================
+====================================
 
 Run 03 took the fixes of run 02 into the RTL and the flow: the pixel and
 keypoint port inputs are registered before any decision, the row guard's

@@ -3,9 +3,9 @@
    04_sized_core.rst : placement with the core sized before buffer removal
    ==========================================================================
 
-====================================
+========================================
 Run 04: core sized before buffer removal
-====================================
+========================================
 
 Run 04 repeated run 03 (synthesis now 161,555 cells, 15,128 of them
 buffers) with four changes: the APB read data registered in

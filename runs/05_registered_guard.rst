@@ -3,9 +3,9 @@
    05_registered_guard.rst : placement after the guard and pyramid registers
    ==========================================================================
 
-=========================================
+========================================
 Run 05: registered stamp select and pick
-=========================================
+========================================
 
 Run 05 takes the two worst paths of run 04 out of the RTL (commit 83ee38b).
 The row guard now selects the stamp of an item's last word in one cycle and

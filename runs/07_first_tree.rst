@@ -3,9 +3,9 @@
    07_first_tree.rst : first clock tree, repair and global route trial
    ==========================================================================
 
-=====================================
+===================================
 Run 07: first clock tree and repair
-=====================================
+===================================
 
 Run 07 took the run 06 placement (RTL 83ee38b) through the first working
 versions of the scan stitch, clock tree, repair and global route stages, in

@@ -3,9 +3,9 @@
    08_frozen_rtl.rst : placement of the frozen RTL and its outline
    ==========================================================================
 
-================================
+===============================
 Run 08: placement at RTL freeze
-================================
+===============================
 
 Run 08 placed RTL 95f5d55, which adds a reset to the APB error response flop
 (the reset-from-X check had found ``apb_pslverr`` unknown until the first

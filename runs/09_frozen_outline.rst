@@ -3,9 +3,9 @@
    09_frozen_outline.rst : placement in the outline fixed at RTL freeze
    ==========================================================================
 
-=================================
+================================
 Run 09: placement in the outline
-=================================
+================================
 
 Run 09 placed the frozen RTL (95f5d55) in the outline fixed from run 08, a
 core of 626.40 x 156.60 um (commit 94e89f9). Nothing else changed.

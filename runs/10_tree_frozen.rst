@@ -3,9 +3,9 @@
    10_tree_frozen.rst : clock tree and repair of the run 09 placement
    ==========================================================================
 
-===========================================
+============================================
 Run 10: tree and repair of the frozen design
-===========================================
+============================================
 
 Run 10 took the run 09 placement (RTL 95f5d55, frozen outline) through scan
 stitching, the clock tree and repair after the tree, with the stages of
@@ -47,3 +47,19 @@ macros. Detailed routing peaked at 27.7 GB and ended its first iteration with
 148,709 violations, and was stopped. This placement has not been routed.
 
 .. image:: images/10_tree_units.png
+
+Trial route of this database
+============================
+
+A later session routed this database with the trial route stage
+(``make trial_route``, commit 8985267, 6 threads): global routing with ten
+extra iterations and overflow allowed, then the detailed router bounded to
+four iterations. Global routing left 46,268 overflow (M4 27,649, M6
+15,769). Pin access took 23 min. The detailed router's first iteration
+took 1 h 23 min and ended with::
+
+    [INFO DRT-0199]   Number of violations = 157015.
+    [INFO DRT-0267] cpu time = 08:02:25, elapsed time = 01:22:49, memory = 28464.33 (MB), peak = 29430.02 (MB)
+
+It was stopped 40% into the second iteration, with no database written.
+The floorplan of runs 12 and 15 followed from this and the probe routes.

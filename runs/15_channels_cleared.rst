@@ -3,9 +3,9 @@
    15_channels_cleared.rst : channels cleared by a second global placement
    ==========================================================================
 
-=====================================================
+====================================================
 Run 15: bank registers at the pins, channels cleared
-=====================================================
+====================================================
 
 Run 15 starts from the global placement of run 12 (the macro block) and
 adds one step before repair (``flow/bank_wrappers.tcl``):

@@ -3,9 +3,9 @@
    index.rst : run table of the implementation flow
    ==========================================================================
 
-==============
+=========
 Run table
-==============
+=========
 
 Every run that decided something has a record beside this table. Slack is
 at the slow corner (SS) with estimated parasitics and ideal clocks until a
