@@ -1,0 +1,53 @@
+..
+   ==========================================================================
+   16_tree_block.rst : clock tree and repair of the run 15 placement
+   ==========================================================================
+
+===============================================
+Run 16: tree and repair of the run 15 placement
+===============================================
+
+Run 16 took the run 15 placement (commit 8320546) through scan stitching,
+the clock tree and repair after it, at 8 threads, with the stages of that
+commit: the SRAM branch aims 20 ps past its 40 ps, and hold repair may use
+the HB delay cells. The database is ``build/flow/cts_repaired.odb``.
+
+==============================  ==================  ===============  ===============
+Figure                          Target              Run 10           Run 16
+==============================  ==================  ===============  ===============
+clk skew at SS / FF             none set            167 / 140 ps     110 / 83 ps
+clk insertion mean at SS / FF   none set            733 / 481 ps     646 / 425 ps
+SRAM clock early at FF          at least 40 ps      39 to 75 ps      28 to 70 ps,
+                                                                     two below 40
+Port registers off the mean     within 30 ps        7 of 403,        0 of 404,
+                                                    up to 82 ps      at most 25 ps
+WNS before repair (SS)          0                   -136 ps          -111 ps
+Hold WNS before repair (FF)     0                   -187 ps          -119 ps
+Hold endpoints before repair    0                   9,899            9,563
+WNS after setup repair (SS)     0                   not read         -10.7 ps,
+                                                                     TNS -0.06 ns
+Hold after repair (FF)          0                   -110 ps, TNS     -15.6 ps, TNS
+                                                    -18.2 ns         -0.018 ns
+Hold buffers                                        775              362
+WNS after repair (SS)           0                   -11.7 ps         -44.6 ps,
+                                                                     TNS -2.07 ns
+==============================  ==================  ===============  ===============
+
+The tree is shorter and tighter than run 10's, since the logic now sits in
+one band above the macros. Hold repair with the delay cells left -15.6 ps
+(a scan input of the row guard) where BUFx2 alone had left -110 ps, but the
+legalization after it cost setup: WNS went from -10.7 ps to -44.6 ps. Two
+SRAM clocks are short of their 40 ps at FF: bank 9 at 28.3 ps and bank 4 at
+32.9 ps; the branch finder found no earlier tap near them.
+
+Slew misses left at SS, from the stage's report::
+
+    clone_1_u_xscale/main_gate.u_icg/SE   320.00  649.17 -329.17 (VIOLATED)
+    u_linebuf/_38589_/B1                  320.00  416.71  -96.71 (VIOLATED)
+    u_nms/g_queue[0].u_queue.valid_q[3]$_SDFF_PP0_/SE  320.00  341.91  -21.91 (VIOLATED)
+    scan_en_l0_502/Y                      320.00  340.25  -20.25 (VIOLATED)
+
+The scan enable leaves (32 loads on a BUFx4) sit about 20 ps over the
+limit, and a clock gate that setup repair cloned hangs on a leaf far from
+it. The test mode tree and the upper scan enable levels, which reached
+1.31 ns in run 10, no longer appear.

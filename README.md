@@ -29,8 +29,9 @@ registers sit at their macro pins with the rest of the logic placed out of
 the pair channels. The flow runs through detailed placement, scan
 stitching, the clock tree and repair after it. A probe route of the run 15
 placement leaves 2,148 overflow, against 34,681 for run 12 and 136,830 for
-the spread pairs of run 10 (runs 11 to 15 give the causes). No database has
-yet been through the route stage, so the GDS and the full sign-off run are
+the spread pairs of run 10 (runs 11 to 15 give the causes). Run 16 built
+the tree and repaired it on that placement. No database has yet been
+through the route stage, so the GDS and the full sign-off run are
 not done, and every layout, power and routed timing target below is open.
 The figures come from the commit of this README (RTL 95f5d55) unless a row
 says otherwise.
@@ -38,8 +39,8 @@ says otherwise.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS | 1.0 GHz, no negative slack | WNS -34.1 ps, TNS -1.27 ns after placement, estimated parasitics, ideal clocks (run 12: -1.16 ps without the channel step) | run 15 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 167 ps at SS, SRAMs 39 to 75 ps early at FF, 7 port registers up to 82 ps off; slew not read | run 10 |
-| Hold at FF | no negative slack | -110 ps (TNS -18.2 ns) after repair, setup -11.7 ps at SS, estimated parasitics | run 10 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 110 ps at SS, 83 ps at FF; SRAMs 28 to 70 ps early at FF (banks 9 and 4 short); port registers at most 25 ps off; clock slew not read | run 16 |
+| Hold at FF | no negative slack | -15.6 ps (TNS -0.018 ns) after repair, with setup then at -44.6 ps (TNS -2.07 ns) at SS, estimated parasitics | run 16 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
