@@ -36,7 +36,12 @@ WNS after repair (SS)           0                   -11.7 ps         -44.6 ps,
 The tree is shorter and tighter than run 10's, since the logic now sits in
 one band above the macros. Hold repair with the delay cells left -15.6 ps
 (a scan input of the row guard) where BUFx2 alone had left -110 ps, but the
-legalization after it cost setup: WNS went from -10.7 ps to -44.6 ps. Two
+stage's last steps cost setup: WNS went from -10.7 ps to -44.6 ps. The
+worst paths then run from ``u_xscale/cq_pop[4]`` into the entries of
+``u_nms`` queue 4: the pop fans out through five buffer levels to an
+inverter with 74 loads and a BUFx24 with 96, and the next step, across
+that 96-load net into an OR3, takes 162 ps (report of this database at SS
+with estimated parasitics). Two
 SRAM clocks are short of their 40 ps at FF: bank 9 at 28.3 ps and bank 4 at
 32.9 ps; the branch finder found no earlier tap near them.
 
