@@ -56,3 +56,22 @@ The scan enable leaves (32 loads on a BUFx4) sit about 20 ps over the
 limit, and a clock gate that setup repair cloned hangs on a leaf far from
 it. The test mode tree and the upper scan enable levels, which reached
 1.31 ns in run 10, no longer appear.
+
+Probe route of the repaired tree
+================================
+
+A global route of ``cts_repaired.odb`` with ten extra iterations (2 threads,
+38 min of routing) gave::
+
+    Layer   Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+    M2      1578316    705659   44.71%     4 / 0 / 244
+    M4      1957277    816873   41.74%     5 / 1 / 762
+    M6      1657046    678180   40.93%     4 / 0 / 492
+    Total  11564702   4015959   34.73%    15 / 15 / 1618
+
+The overflow left lies above the middle pairs, at x 220 to 340 um and y 60
+to 140 um, where the read select meets the rest of the logic; 1,428 of the
+overflow in the report is horizontal. The route stage (50 extra iterations,
+stopping on any overflow) was started on the same database and had reached
+its eleventh extra iteration after about 50 minutes when the session ended
+its work; its result is not read.

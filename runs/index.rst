@@ -29,7 +29,7 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 13   none        detailed placement  -32       -0.036       not run      53,046 *    n/a    not read    ``13_bank_wrappers.rst``
 14   none        detailed placement  -7.5      -0.011       not run      293,752 *   n/a    not read    ``13_bank_wrappers.rst``
 15   8320546     detailed placement  -34.1     -1.27        not run      2,148 *     n/a    not read    ``15_channels_cleared.rst``
-16   8320546     repair after tree   -44.6     -2.07        -15.6        not run     n/a    not read    ``16_tree_block.rst``
+16   8320546     repair after tree   -44.6     -2.07        -15.6        1,618 *     n/a    not read    ``16_tree_block.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database

@@ -55,7 +55,7 @@ says otherwise.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 06 placement | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | 2,148 overflow in a probe route with three extra iterations (run 12: 34,681) | run 15 |
+| Global route | no overflow | 1,618 overflow in a probe route of the repaired tree with ten extra iterations; 2,148 for the placement with three (run 12: 34,681) | runs 15, 16 |
 | Routing, DRC, LVS, static drop, power ratios | as the limits | not run; a bounded trial route of the run 10 tree reached 157,015 violations after its first detailed iteration and was stopped | run 10 (trial) |
 
 ## Own checks
