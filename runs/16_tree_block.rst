@@ -72,6 +72,6 @@ A global route of ``cts_repaired.odb`` with ten extra iterations (2 threads,
 The overflow left lies above the middle pairs, at x 220 to 340 um and y 60
 to 140 um, where the read select meets the rest of the logic; 1,428 of the
 overflow in the report is horizontal. The route stage (50 extra iterations,
-stopping on any overflow) was started on the same database and had reached
-its eleventh extra iteration after about 50 minutes when the session ended
-its work; its result is not read.
+stopping on any overflow) was started on the same database and was in its
+eleventh extra iteration, about 50 minutes in, when this record was written;
+its result is not read.
