@@ -73,5 +73,5 @@ The overflow left lies above the middle pairs, at x 220 to 340 um and y 60
 to 140 um, where the read select meets the rest of the logic; 1,428 of the
 overflow in the report is horizontal. The route stage (50 extra iterations,
 stopping on any overflow) was started on the same database and was in its
-eleventh extra iteration, about 50 minutes in, when this record was written;
+fifteenth extra iteration, 70 minutes after its first, when this record was written;
 its result is not read.
