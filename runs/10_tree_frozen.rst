@@ -51,7 +51,7 @@ macros. Detailed routing peaked at 27.7 GB and ended its first iteration with
 Trial route of this database
 ============================
 
-A later session routed this database with the trial route stage
+This database was later routed with the trial route stage
 (``make trial_route``, commit 8985267, 6 threads): global routing with ten
 extra iterations and overflow allowed, then the detailed router bounded to
 four iterations. Global routing left 46,268 overflow (M4 27,649, M6
