@@ -84,10 +84,11 @@ The test command is `make ci`. `.ci/run` calls it.
 |---|---|
 | `make ci` | model checks, `signoff run --only lock,design,bench,mutants,coverage`, synthesis to global placement, `signoff run --early` on the placed database, floorplan check |
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
-| `make place` | synthesis, floorplan, scan swap, global placement, repair and detailed placement |
+| `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, repair at SS and FF |
 | `make route` | global route with repair, detailed route, fill, `build/flow/final.odb` |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
+| `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
 | `make timing` | placed timing at the slow corner into `build/flow/timing.rpt` |
 | `make unit_map` | the layout picture by unit from `MAP_DB` |
