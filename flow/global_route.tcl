@@ -20,8 +20,14 @@ stage_settings
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.25
 
+# Ten extra iterations leave the overflow where it will stay: on run 16, ten
+# took 38 minutes and left 1,618, and each further iteration took 3.5 to
+# 5 minutes. The rest is left to the detailed router, whose violations
+# decide the stage.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_build/congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $flow_build/congestion.rpt -verbose
+write_db $flow_build/global_route_only.odb
 
 estimate_parasitics -global_routing
 puts "\[flow\] after global route"
