@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# detail_route.tcl : detailed routing, fill and the final database
+# detail_route.tcl : detailed routing and fill, before the ECO stage
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -41,5 +41,4 @@ if {$failed || [regexp {ERROR|violation} $log]} {
 set markers [drc_markers $drc_report]
 puts "\[flow\] detailed route: $markers markers"
 
-write_db  $flow_build/final.odb
-write_def $flow_build/final.def
+write_db $flow_build/routed.odb

@@ -34,13 +34,16 @@ set paths  10
 sta::redirect_file_begin $report
 puts "mullion_fde routed timing, func mode, extracted parasitics"
 puts ""
-puts "Setup at SS"
-report_worst_slack -max -corner ss -digits 1
+puts "Worst over both corners (report_worst_slack takes no corner)"
+report_worst_slack -max -digits 1
 report_tns -digits 1
-puts "Hold at FF"
-report_worst_slack -min -corner ff -digits 1
-puts "Hold at SS"
-report_worst_slack -min -corner ss -digits 1
+report_worst_slack -min -digits 1
+puts "\nWorst setup endpoint at SS"
+report_checks -path_delay max -corner ss -group_path_count 1 -format end
+puts "\nWorst hold endpoint at FF"
+report_checks -path_delay min -corner ff -group_path_count 1 -format end
+puts "\nWorst hold endpoint at SS"
+report_checks -path_delay min -corner ss -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 puts "\nWorst $paths setup endpoints at SS"

@@ -138,7 +138,9 @@ route: cts
 	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
 	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
-	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/detail_route.tcl
+	  --out $(FLOW_BUILD)/routed.odb -- $(OPENROAD) flow/detail_route.tcl
+	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/eco.tcl
 
 # ------------------------------------------------------------------------------
 # GDS and final timing
