@@ -8,14 +8,22 @@ source flow/drc_markers.tcl
 read_db $flow_build/global_routed.odb
 stage_settings
 
+# The detailed router is the one stage that scales with threads, and no other
+# stage runs beside it
+set_thread_count 12
+
 # ==============================================================================
 # Detailed route
 # ==============================================================================
 
+# Twenty iterations bound the stage at about two hours. The overflow left by
+# the global route clears in the early iterations, and what remains after
+# the twentieth is reported and taken up by the ECO stage.
 set drc_report $flow_build/route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 5 \
+    -droute_end_iter 20 \
     -verbose 1
 
 # ==============================================================================

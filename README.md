@@ -86,7 +86,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, repair at SS and FF |
-| `make route` | global route with repair, detailed route, fill, `build/flow/final.odb` |
+| `make route` | global route with repair on its wires, detailed route and fill (`routed.odb`), then the ECO stage: repair on extracted wires and a reroute of the changed nets (`final.odb`, `final.def`) |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
 | `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
