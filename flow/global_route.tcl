@@ -27,7 +27,6 @@ set_global_routing_layer_adjustment M3-M7 0.25
 pin_access
 global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $flow_build/congestion.rpt -verbose
-write_db $flow_build/global_route_only.odb
 
 estimate_parasitics -global_routing
 puts "\[flow\] after global route"
@@ -36,25 +35,14 @@ report_tns
 report_worst_slack -min
 
 # ==============================================================================
-# Repair on routed estimates
+# Outputs
 # ==============================================================================
 
-set setup_iterations 200
-set hold_margin      5
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -max_iterations $setup_iterations
-repair_timing -hold -hold_margin $hold_margin
-legalize
-global_route -end_incremental -congestion_report_file $flow_build/congestion_repair.rpt
-global_connect
-
-estimate_parasitics -global_routing
-puts "\[flow\] after repair"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+# No repair follows the route here. Under global_route -start_incremental
+# every repeater makes the router reroute its dirty nets through the
+# congestion that is left, and in runs 17 and 18 repair_design spent over
+# three hours in that maze routing without finishing its first pass. Setup,
+# hold and slew are repaired on extracted wires in the ECO stage.
 report_check_types -max_slew -max_capacitance -violators
 report_clock_figures {ss ff}
 report_sram_offsets {ss ff}

@@ -30,8 +30,11 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 14   none        detailed placement  -7.5      -0.011       not run      293,752 *   n/a    not read    ``13_bank_wrappers.rst``
 15   8320546     detailed placement  -34.1     -1.27        not run      2,148 *     n/a    not read    ``15_channels_cleared.rst``
 16   8320546     repair after tree   -44.6     -2.07        -15.6        1,618 *     n/a    not read    ``16_tree_block.rst``
+17   ba4e426     global route        -463 †    -381.8 †     -211 †       1,582       n/a    not read    ``18_route_repair_stall.rst``
+18   90be07e     global route        -458 †    -378.7 †     -211 †       1,561       n/a    not read    ``18_route_repair_stall.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
 (global route with three extra iterations), not from the route stage.
+Slack marked † is estimated from the global-route wires before any repair.
 

@@ -27,11 +27,16 @@ is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
 to back in one block centred on the south edge, and since run 15 the bank
 registers sit at their macro pins with the rest of the logic placed out of
 the pair channels. The flow runs through detailed placement, scan
-stitching, the clock tree and repair after it. A probe route of the run 15
-placement leaves 2,148 overflow, against 34,681 for run 12 and 136,830 for
-the spread pairs of run 10 (runs 11 to 15 give the causes). Run 16 built
-the tree and repaired it on that placement. No database has yet been
-through the route stage, so the GDS and the full sign-off run are
+stitching, the clock tree and repair after it, and a rebuild from the
+committed files (run 18) repeated the earlier placement and tree figures
+exactly at 8 threads. A probe route of the run 15 placement leaves 2,148
+overflow, against 34,681 for run 12 and 136,830 for the spread pairs of
+run 10 (runs 11 to 15 give the causes). The route stage reached its global
+route twice (runs 17 and 18, 1,561 overflow) and stalled both times in the
+repair that followed, so that repair has moved to the ECO stage. On the
+global-route wires the clock skew grows to 311 ps, because the tree was
+built for M5 wires and half of its wire lies on M2 and M3. No database has
+yet been through detailed routing, so the GDS and the full sign-off run are
 not done, and every layout, power and routed timing target below is open.
 The figures come from the commit of this README (RTL 95f5d55) unless a row
 says otherwise.
@@ -55,7 +60,7 @@ says otherwise.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 06 placement | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | 1,618 overflow in a probe route of the repaired tree with ten extra iterations; 2,148 for the placement with three (run 12: 34,681) | runs 15, 16 |
+| Global route | no overflow | 1,561 overflow after ten extra iterations in the route stage; WNS -458 ps, TNS -378.7 ns, hold -211 ps on its wires before repair | run 18 |
 | Routing, DRC, LVS, static drop, power ratios | as the limits | not run; a bounded trial route of the run 10 tree reached 157,015 violations after its first detailed iteration and was stopped | run 10 (trial) |
 
 ## Own checks
@@ -86,7 +91,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, repair at SS and FF |
-| `make route` | global route with repair on its wires, detailed route and fill (`routed.odb`), then the ECO stage: repair on extracted wires and a reroute of the changed nets (`final.odb`, `final.def`) |
+| `make route` | global route, detailed route and fill (`routed.odb`), then the ECO stage: repair on extracted wires and a reroute of the changed nets (`final.odb`, `final.def`) |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
 | `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
