@@ -50,3 +50,6 @@ export SYNTH_ARGS     = -noabc
 # desc keeps two 64 x 236 patch stores in flops (15,104 bits each), above
 # the ORFS default of 4,096 that stops synthesis.
 export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Register names that the rtl check pairs with the RTL
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl

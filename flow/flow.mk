@@ -34,7 +34,7 @@ FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 # ------------------------------------------------------------------------------
 
 synth:
-	@$(RUN_STAGE) synth --in $(RTL_FILES) flow/config.mk \
+	@$(RUN_STAGE) synth --in $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl \
 	  --out $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth_stat.txt --key "$(SYNTH_DONT_USE)" -- \
 	  sh -c 'rm -rf $(ORFS_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
