@@ -122,6 +122,28 @@ Gated flops                pass    92.3% of 28,834
 SRAM offset at FF          fail    bank 4 at 32.9 ps, bank 9 at 28.3 ps (at least 40)
 =========================  ======  ===================================================
 
+RTL check of the synthesized netlist
+====================================
+
+The ``rtl`` check had failed on the run 16 tree with 286 of 29,037
+registers differing from the RTL. Run on the run 18 synthesized netlist
+alone (``--only rtl``), it failed the same way, so synthesis is the
+source::
+
+    FAIL  rtl  5 of 6 items passed, 1613 s
+      fail registers: 286 of 29037 registers' next states differ from the RTL
+
+Yosys recoded the ``u_nms`` handshake state one-hot under its RTL name, and
+``memory_share`` merged the shift writes of the ``xscale`` keypoint queues
+into wide words, so that ``entry[1]`` came out as bits of ``entry[0]``.
+``flow/synth_canonicalize.tcl`` now keeps the state encoding and maps each
+queue entry to its own register. With it the same check passed on the new
+synthesized netlist::
+
+    PASS  rtl  7 of 7 items passed, 905 s
+
+That synthesis has not yet been placed or routed.
+
 Not done
 ========
 
