@@ -38,8 +38,10 @@ global-route wires the clock skew grows to 311 ps, because the tree was
 built for M5 wires and half of its wire lies on M2 and M3. No database has
 yet been through detailed routing, so the GDS and the full sign-off run are
 not done, and every layout, power and routed timing target below is open.
-The figures come from the commit of this README (RTL 95f5d55) unless a row
-says otherwise.
+Synthesis now keeps the handshake state encoding and one register per
+keypoint queue entry, with which the `rtl` check passes on the synthesized
+netlist (run 18 record); that netlist has not yet been placed. The layout
+figures come from commit 90be07e (RTL 95f5d55) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
