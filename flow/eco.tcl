@@ -67,6 +67,23 @@ proc cell_states {} {
     return $states
 }
 
+# ECO_REPAIR=0 writes the routed database as the final one, then times it on
+# its extracted wires, with no repair. Repair here inserts repeaters under
+# incremental global routing, which stalled for hours at the global route
+# stage (runs 17 and 18), so a run that must reach the GDS in bounded time
+# can leave it out. As below, the database is written before extraction.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {!$eco_repair} {
+    puts "\[flow\] ECO_REPAIR=0: no repair, the routed database is written as final.odb"
+    write_db  $flow_build/final.odb
+    write_def $flow_build/final.def
+    read_extracted final
+    report_state "routed, no ECO"
+    report_clock_figures {ss ff}
+    report_sram_offsets {ss ff}
+    exit 0
+}
+
 read_extracted routed
 report_state "routed, before repair"
 

@@ -134,13 +134,16 @@ cts: scan_stitch
 # Routing
 # ------------------------------------------------------------------------------
 
+# ECO_REPAIR=0 takes the routed database as final with no repair (flow/eco.tcl)
+ECO_REPAIR ?= 1
+
 route: cts
 	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
 	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/routed.odb -- $(OPENROAD) flow/detail_route.tcl
 	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl $(BACKEND_COMMON) \
-	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/eco.tcl
+	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- env ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl
 
 # ------------------------------------------------------------------------------
 # GDS and final timing
