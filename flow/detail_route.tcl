@@ -8,22 +8,24 @@ source flow/drc_markers.tcl
 read_db $flow_build/global_routed.odb
 stage_settings
 
-# The detailed router is the one stage that scales with threads, and no other
-# stage runs beside it
-set_thread_count 12
+# The detailed router is the one stage that scales with threads (11 of 12
+# threads busy in run 19), and no other stage runs beside it
+set_thread_count 14
 
 # ==============================================================================
 # Detailed route
 # ==============================================================================
 
-# Twenty iterations bound the stage at about two hours. The overflow left by
-# the global route clears in the early iterations, and what remains after
-# the twentieth is reported and taken up by the ECO stage.
+# In run 19 the first iteration took 39 minutes at 12 threads and left
+# 103,933 violations over the 2,445 overflow of the global route, and the
+# second ran at the same pace, so twenty would take over ten hours. Two
+# iterations bound the stage at about 75 minutes; the route is a measurement
+# of the first full pass, and the violations left decide the next floorplan
+# and placement changes, not more iterations.
 set drc_report $flow_build/route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
-    -drc_report_iter_step 5 \
-    -droute_end_iter 20 \
+    -droute_end_iter 2 \
     -verbose 1
 
 # ==============================================================================
