@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/drc_markers.tcl
+source flow/fill.tcl
 
 read_db $flow_build/global_routed.odb
 stage_settings
@@ -18,24 +19,26 @@ set_thread_count 14
 
 # In run 19 the first iteration took 39 minutes at 12 threads and left
 # 103,933 violations over the 2,445 overflow of the global route, and the
-# second ran at the same pace, so twenty would take over ten hours. Two
-# iterations bound the stage at about 75 minutes; the route is a measurement
-# of the first full pass, and the violations left decide the next floorplan
-# and placement changes, not more iterations.
+# second ran at the same pace, so twenty would take over ten hours. The
+# router counts from iteration 0, so -droute_end_iter 2 runs three, which
+# took 95 minutes at 14 threads in run 19. The route is a measurement of the
+# first full pass, and the violations left decide the next floorplan and
+# placement changes, not more iterations.
 set drc_report $flow_build/route_drc.rpt
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 2}]
 detailed_route \
     -output_drc $drc_report \
-    -droute_end_iter 2 \
+    -droute_end_iter $end_iteration \
     -verbose 1
+
+# Saved before fill, so that a failure after the router keeps its result
+write_db $flow_build/routed_unfilled.odb
 
 # ==============================================================================
 # Fill
 # ==============================================================================
 
-# Plain fillers only, since decap cells placed after routing can break
-# spacing to the wires above them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+place_fillers
 
 utl::teeStringBegin
 set failed [catch {check_placement -verbose} message]

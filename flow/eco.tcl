@@ -12,6 +12,7 @@ set flow_corners {ss SS ff FF}
 source flow/common.tcl
 source flow/clock_report.tcl
 source flow/drc_markers.tcl
+source flow/fill.tcl
 
 read_db $flow_build/routed.odb
 set ::clock_tree_built 1
@@ -257,8 +258,7 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+place_fillers
 
 utl::teeStringBegin
 set failed [catch {check_placement -verbose} message]

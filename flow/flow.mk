@@ -141,12 +141,15 @@ cts: scan_stitch
 # routed database. With 0 the routed database is timed and taken as final.
 ECO_REPAIR ?= 0
 
+# The detailed router's last iteration, counted from 0 (flow/detail_route.tcl)
+DROUTE_END_ITER ?= 2
+
 route: cts
 	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
-	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
-	  --out $(FLOW_BUILD)/routed.odb -- $(OPENROAD) flow/detail_route.tcl
-	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl flow/fill.tcl $(FLOW_COMMON) \
+	  --out $(FLOW_BUILD)/routed.odb -- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/detail_route.tcl
+	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl flow/fill.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- env ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl
 
 # ------------------------------------------------------------------------------
@@ -169,7 +172,7 @@ final_timing: route
 # A bounded route with overflow allowed, then the GDS, from a repaired tree in
 # FLOW_BUILD (for example a copy of an earlier run's cts_repaired.odb)
 trial_route:
-	@$(RUN_STAGE) trial_route --in $(FLOW_BUILD)/cts_repaired.odb flow/trial_route.tcl flow/drc_markers.tcl $(FLOW_COMMON) \
+	@$(RUN_STAGE) trial_route --in $(FLOW_BUILD)/cts_repaired.odb flow/trial_route.tcl flow/drc_markers.tcl flow/fill.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- $(OPENROAD) flow/trial_route.tcl
 	@$(RUN_STAGE) gds --in $(FLOW_BUILD)/final.def flow/stream_gds.py --out $(FLOW_BUILD)/final.gds -- \
 	  env QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=$(FLOW_BUILD)/final.def \

@@ -10,6 +10,7 @@
 
 source flow/common.tcl
 source flow/drc_markers.tcl
+source flow/fill.tcl
 
 read_db $flow_build/cts_repaired.odb
 stage_settings
@@ -30,8 +31,7 @@ detailed_route \
     -droute_end_iter $detail_iterations \
     -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+place_fillers
 
 set markers [drc_markers $drc_report]
 puts "\[flow\] trial route: $markers markers after $detail_iterations iterations"
