@@ -613,7 +613,8 @@ Utilization at run 08       53.9% of the core
 
 For the locked limits, ``die_area_um2`` is 101,495 (630.72 x 160.92 um).
 In run 19 the floorplan check measured 55.3% of the core for the placed
-cells, taps and macros, and the full sign-off run DIEAREA
+cells, taps and macros, and ``signoff`` measured 57.3% (cells and macros
+over the core) on the repaired tree.
 
 The plan's first estimate was about 500 x 125 um, for a design of about
 50,000 cells.

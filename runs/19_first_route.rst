@@ -1,0 +1,153 @@
+..
+   ==========================================================================
+   19_first_route.rst : first route to GDS and first full sign-off run
+   ==========================================================================
+
+=======================================================
+Run 19: first route to GDS, with the new synthesis
+=======================================================
+
+Run 19 rebuilt the whole flow from the committed files on a new machine at
+8 threads, with the synthesis that keeps the handshake state encoding and
+one register per keypoint queue entry (commit 5a364a3). It is the first run
+to pass the detailed router and reach a GDS. Commits 58c2035, d26aec0 and
+e84d93c changed only the route stage while it ran: the ECO stage's repair
+is off by default (``ECO_REPAIR=0``), and the detailed router stops after
+two iterations. The run was made by ``make gds final_timing THREADS=8``.
+
+Placement and tree
+==================
+
+Synthesis took 11 minutes, and the flow reached the repaired tree in 98
+minutes (17:07 to 18:45). The figures at SS with estimated parasitics,
+against run 18 (the same scripts on the earlier netlist):
+
+================================  ==================  ===================
+Figure                            Run 18              Run 19
+================================  ==================  ===================
+Synthesized cells                 161,573             161,650
+WNS / TNS after placement         -34.13 / -1,269.87  -103.93 / -9,146.13
+WNS / TNS after tree repair       -44.63 / -2,068.68  -68.24 / -3,635.74
+Hold WNS at FF after repair       -16.2 ps            -52.73 ps
+clk skew at SS / FF (estimated)   110.0 / 83.3 ps     142.9 / 117.6 ps
+SRAM clock early at FF            28.3 to 70 ps       50.7 to 80.5 ps
+Port registers beyond 30 ps       0                   1 (31.0 ps at FF)
+================================  ==================  ===================
+
+Placement lost 70 ps. The worst paths now start at the head registers of
+the ``xscale`` keypoint queues, which synthesis no longer merges into
+188-bit words, and end in the control of ``desc`` (``settle_count``,
+``idle``, ``main_enable``). From ``build/flow/timing.rpt`` of this run
+(placed, SS, estimated parasitics, ideal clocks)::
+
+    u_xscale/queues[3].queue.head_valid$_SDFF_PP0_/QN  73.6   73.6
+    u_desc/_28097_/Y (AND3x1_ASAP7_75t_SL)            130.3  288.0
+    u_desc/wire717/Y (BUFx12f_ASAP7_75t_SL)            47.2  448.0
+    u_desc/wire711/Y (BUFx12f_ASAP7_75t_SL)           251.1  699.1
+    ...
+    u_desc/settle_count[0]$_SDFFE_PP0P_/D                   1037.5
+    slack (VIOLATED)                                        -103.9
+
+Two wire buffers carry the signal 250 ps across the strip: the queue
+heads sit in the ``xscale`` region and the settle logic in ``desc``. The
+next worst group runs from the ``u_nms`` queue 4 valid register into the
+``xscale`` item column registers (-55 ps), the path that run 16 gave too.
+The hold repair after the tree stopped at -50.4 ps on a scan input of
+``u_desc/desc_item_layer[1]`` (RSZ-0064) with 4.3 ns of hold TNS left at
+FF; before repair 10,445 endpoints missed hold, most of them the read
+data registers behind the early SRAM clocks.
+
+Global route
+============
+
+Pin access and the global route took 58 minutes (GR runtime 37:47)::
+
+    Layer   Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+    M2      1578202    711913   45.11%     4 / 1 / 465
+    M3      2534429   1094355   43.18%     1 / 5 / 31
+    M4      1957277    819671   41.88%     5 / 0 / 1045
+    M5      2171175    594412   27.38%     1 / 5 / 49
+    M6      1657046    665233   40.15%     6 / 0 / 809
+    M7      1666459    128710    7.72%     1 / 4 / 46
+    Total  11564588   4014294   34.71%    18 / 15 / 2445
+    worst slack max -451.83
+    tns max -188124.84
+    worst slack min -194.44
+
+The overflow rose from 1,561 to 2,445, almost all on M4 and M6. On the
+global-route wires the clock figures were::
+
+    [clock] clk  ss  registers  28383  insertion min  760.7  max 1079.2  mean  865.6  skew 318.5 ps
+    [clock] clk  ff  registers  28383  insertion min  498.7  max  798.4  mean  583.0  skew 299.7 ps
+
+and four SRAM clocks were late rather than early at FF (banks 0, 1, 2 and
+8, by 18 to 43 ps), against 50 to 80 ps early with placement estimates.
+
+Tree trial: clock wires at their routed layer mix
+=================================================
+
+Run 18 found that 53% of the clock guide length lies on M2 and M3, while
+the tree is built with every clock wire priced at M5. A trial built the
+tree of the same run 19 placement with ``set_wire_rc -clock -resistance
+3.05E-02 -capacitance 1.73E-01`` in place of ``-layer M5`` (in
+``flow/cts.tcl`` and ``stage_settings``), the run 18 layer shares weighted
+by the platform's layer figures, at 4 threads, and took it through the
+global route of the route stage:
+
+================================  ===================  ===================
+Figure                            M5 estimate          Layer-mix estimate
+================================  ===================  ===================
+clk skew SS / FF after repair     142.9 / 117.6 ps     181.5 / 145.1 ps
+clk skew SS / FF on GR wires      318.5 / 299.7 ps     253.3 / 237.2 ps
+Skew growth at SS, estimate->GR   176 ps               72 ps
+SRAM clocks early at FF on GR     -43 to 96 ps         32 to 97 ps
+WNS / TNS after tree repair       -68.2 / -3,636       -122.2 / -13,548
+WNS / TNS on GR wires             -451.8 / -188,125    -480.3 / -233,091
+Hold WNS on GR wires              -194.4 ps            -181.8 ps
+Overflow                          2,445                2,425
+================================  ===================  ===================
+
+With the layer mix the tree's estimate follows the routed clock much more
+closely (72 ps of growth against 176), and every SRAM clock stays early at
+FF, but setup after the tree is worse, since the tree is 100 ps deeper
+and the repair sees a larger skew. The skew left on the route, 253 ps,
+comes from the detours of the gated-clock leaf nets through the congested
+middle of the strip, which no wire setting removes. The trial is not
+taken into the flow yet: the route's overflow has to come down first.
+
+Detailed route
+==============
+
+The detailed route was made three times.
+
+1. The committed stage (twenty iterations at 12 threads). Its first
+   iteration took 39 minutes and left 103,933 violations::
+
+       [INFO DRT-0199]   Number of violations = 103933.
+       [INFO DRT-0267] cpu time = 07:16:43, elapsed time = 00:39:26, memory = 22521.51 (MB), peak = 25023.03 (MB)
+
+   The second ran at the same pace (10% in 3:37), so twenty would have
+   taken over ten hours, and the stage was stopped.
+
+2. ``-droute_end_iter 2`` at 14 threads (commit e84d93c). The router counts
+   from iteration 0, so this ran three iterations in 80 minutes::
+
+       [INFO DRT-0199]   Number of violations = 103933.
+       [INFO DRT-0199]   Number of violations = 24439.
+       [INFO DRT-0199]   Number of violations = 20973.
+       Total wire length = 2321304 um.
+       Total number of vias = 2464818.
+       [INFO DRT-0267] cpu time = 16:44:07, elapsed time = 01:19:57, memory = 20586.42 (MB), peak = 26013.97 (MB)
+
+   Fill then stopped the stage before it wrote its database::
+
+       [ERROR DPL-0050] No fillers found for RVTN.
+
+   The fill offered only the LVT fillers, and the placer fills a gap only
+   with fillers of its neighbours' implant. ``flow/fill.tcl`` now offers
+   the fillers of all three flavors (1,323,274 placed on this run's
+   repaired tree, with ``check_placement`` clean), and the stage saves
+   ``routed_unfilled.odb`` before fill (commit 2f101ce).
+
+3. ``DROUTE_END_ITER=0`` (one iteration) at 14 threads, so that the full
+   sign-off run could be made in the same session.
