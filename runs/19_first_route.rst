@@ -151,3 +151,23 @@ The detailed route was made three times.
 
 3. ``DROUTE_END_ITER=0`` (one iteration) at 14 threads, so that the full
    sign-off run could be made in the same session.
+
+The third route, with one iteration, took 30 minutes (peak 25.2 GB), left
+the same 103,933 violations as the first iteration of the other two, and
+its DRC report holds 50,384 markers (``[flow] detailed route``). Fill
+placed, and ``check_placement`` passed. The ECO stage with
+``ECO_REPAIR=0`` wrote it as ``final.odb`` and timed it on wires extracted
+from the route (``build/flow/logs/eco.log``)::
+
+    worst slack max -529.81
+    tns max -462442.31
+    worst slack min -176.33
+    [clock] clk  ss  registers  28383  insertion min  757.3  max 1078.4  mean  873.3  skew 321.0 ps
+    [clock] clk  ff  registers  28383  insertion min  498.8  max  796.5  mean  592.1  skew 297.8 ps
+
+At FF five SRAM clocks arrive after the first register that launches into
+them (banks 0, 1, 2, 3 and 8, by 9.4 to 47.7 ps), against at least 50 ps
+early on the tree's estimate. The worst slews are 1,075 ps on the
+``xscale`` fetch and 1,033 ps on long ``linebuf`` wires, against the
+Liberty limit of 320 ps. KLayout streamed the GDS (416 MB) in about a
+minute.
