@@ -171,3 +171,47 @@ early on the tree's estimate. The worst slews are 1,075 ps on the
 ``xscale`` fetch and 1,033 ps on long ``linebuf`` wires, against the
 Liberty limit of 320 ps. KLayout streamed the GDS (416 MB) in about a
 minute.
+
+Routed timing
+=============
+
+``make final_timing`` on ``final.odb`` (extracted, SPEF read for each
+corner) gave the same worst figures as the ECO stage. The worst setup path
+at SS runs inside ``detect``, from ``t2_column[0]`` through six buffer
+levels into ``circle[40]``; its last wire, 63.4 fF behind a BUFx16f,
+arrives with 779 ps of slew and 259 ps of wire delay. The worst hold
+endpoint at FF is the read enable register of bank 0 (-176.3 ps), whose
+SRAM clock is one of those that arrive late on the routed tree. The
+``rst_n`` input misses its 1 ns budget by 17.2 ps through four BUFx16f
+wire buffers across the strip.
+
+The layout picture of the final database, cells coloured by unit
+(``runs/images/19_final_units.png``, ``make unit_map
+MAP_DB=build/flow/final.odb``), shows ``xscale`` (blue) in two groups,
+one at the west end below ``detect`` and one in the middle, with ``desc``
+(purple) at the east end: the queue paths of the placement report cross
+most of the strip.
+
+.. image:: images/19_final_units.png
+
+Own checks on the final database
+================================
+
+``make cells_clocks_check``, ``make reset_check`` and ``make scan_check``
+on ``build/flow/final.odb``:
+
+* SLVT share 16.4% (28,549 of 174,375 cells): pass.
+* Gated flops 92.3% (2,208 of 28,833 on the free clock): pass.
+* SRAM offset at FF: bank 4 fails at 16.1 ps early (at least 40 ps); the
+  other nine are 40.7 to 96.0 ps early.
+* Reset from X: no control output unknown after reset: pass.
+* Scan shift: all 16 chains shift (15 of 1,892 or 1,893 flops, one of 450),
+  0 failures in 2,149 shifts: pass.
+
+The own SRAM offset check and the flow's clock report disagree on the same
+routed database: the check puts bank 0 40.7 ps early, the clock report
+37.9 ps late. The check extracts the wires and times with 5% OCV against
+its own set of launch registers; the report reads the SPEF for each corner
+and takes the first launching register. The cause is not yet found, and
+until it is, neither figure is taken as the SRAM offset. The power ratios
+(``make power_check``) were not run on this database.

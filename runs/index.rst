@@ -11,30 +11,34 @@ Every run that decided something has a record beside this table. Slack is
 at the slow corner (SS) with estimated parasitics and ideal clocks until a
 clock tree exists. Area is standard-cell area without the ten macros.
 
-===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
-Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflow    DRC    Area um2    Record
-===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
-01   4707b45     synthesis           n/a       n/a          n/a          n/a         n/a    21,461      ``01_first_synthesis.rst``
-02   4508572     electrical repair   -649      -545.6       not run      not run     n/a    25,700      ``02_first_placement.rst``
-03   d2b5833     detailed placement  -59       -5.1         not run      not run     n/a    24,200      ``03_pipelined_placement.rst``
-04   2ebeed5     detailed placement  -55       -7.8         not run      not run     n/a    24,100      ``04_sized_core.rst``
-05   83ee38b     detailed placement  -56       -13.4        not run      not run     n/a    24,212      ``05_registered_guard.rst``
-06   bf33b74     detailed placement  -4        -0.007       not run      not run     n/a    24,601      ``06_no_fanout_limit.rst``
-07   b0fa849     global route (cut)  -349      -1.4         -136         not read    n/a    not read    ``07_first_tree.rst``
-08   95f5d55     detailed placement  -31       -1.6         not run      not run     n/a    24,601      ``08_frozen_rtl.rst``
-09   94e89f9     detailed placement  -1.4      -0.004       not run      not run     n/a    24,650      ``09_frozen_outline.rst``
-10   91024a0     repair after tree   -11.7     -0.12        -110         not run     n/a    not read    ``10_tree_frozen.rst``
-11   none        detailed placement  -228      -74          not run      not run     n/a    not read    ``11_band_gaps.rst``
-12   8985267     detailed placement  -1.16     -0.001       not run      34,681 *    n/a    not read    ``12_macro_block.rst``
-13   none        detailed placement  -32       -0.036       not run      53,046 *    n/a    not read    ``13_bank_wrappers.rst``
-14   none        detailed placement  -7.5      -0.011       not run      293,752 *   n/a    not read    ``13_bank_wrappers.rst``
-15   8320546     detailed placement  -34.1     -1.27        not run      2,148 *     n/a    not read    ``15_channels_cleared.rst``
-16   8320546     repair after tree   -44.6     -2.07        -15.6        1,618 *     n/a    not read    ``16_tree_block.rst``
-17   ba4e426     global route        -463 †    -381.8 †     -211 †       1,582       n/a    not read    ``18_route_repair_stall.rst``
-18   90be07e     global route        -458 †    -378.7 †     -211 †       1,561       n/a    not read    ``18_route_repair_stall.rst``
-===  ==========  ==================  ========  ===========  ===========  ==========  =====  ==========  ===============================
+===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
+Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflow    DRC        Area um2    Record
+===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
+01   4707b45     synthesis           n/a       n/a          n/a          n/a         n/a        21,461      ``01_first_synthesis.rst``
+02   4508572     electrical repair   -649      -545.6       not run      not run     n/a        25,700      ``02_first_placement.rst``
+03   d2b5833     detailed placement  -59       -5.1         not run      not run     n/a        24,200      ``03_pipelined_placement.rst``
+04   2ebeed5     detailed placement  -55       -7.8         not run      not run     n/a        24,100      ``04_sized_core.rst``
+05   83ee38b     detailed placement  -56       -13.4        not run      not run     n/a        24,212      ``05_registered_guard.rst``
+06   bf33b74     detailed placement  -4        -0.007       not run      not run     n/a        24,601      ``06_no_fanout_limit.rst``
+07   b0fa849     global route (cut)  -349      -1.4         -136         not read    n/a        not read    ``07_first_tree.rst``
+08   95f5d55     detailed placement  -31       -1.6         not run      not run     n/a        24,601      ``08_frozen_rtl.rst``
+09   94e89f9     detailed placement  -1.4      -0.004       not run      not run     n/a        24,650      ``09_frozen_outline.rst``
+10   91024a0     repair after tree   -11.7     -0.12        -110         not run     n/a        not read    ``10_tree_frozen.rst``
+11   none        detailed placement  -228      -74          not run      not run     n/a        not read    ``11_band_gaps.rst``
+12   8985267     detailed placement  -1.16     -0.001       not run      34,681 *    n/a        not read    ``12_macro_block.rst``
+13   none        detailed placement  -32       -0.036       not run      53,046 *    n/a        not read    ``13_bank_wrappers.rst``
+14   none        detailed placement  -7.5      -0.011       not run      293,752 *   n/a        not read    ``13_bank_wrappers.rst``
+15   8320546     detailed placement  -34.1     -1.27        not run      2,148 *     n/a        not read    ``15_channels_cleared.rst``
+16   8320546     repair after tree   -44.6     -2.07        -15.6        1,618 *     n/a        not read    ``16_tree_block.rst``
+17   ba4e426     global route        -463 †    -381.8 †     -211 †       1,582       n/a        not read    ``18_route_repair_stall.rst``
+18   90be07e     global route        -458 †    -378.7 †     -211 †       1,561       n/a        not read    ``18_route_repair_stall.rst``
+19   2f101ce     GDS                 -530      -462.4       -176         2,445       50,384 ‡   27,972      ``19_first_route.rst``
+===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
 (global route with three extra iterations), not from the route stage.
 Slack marked † is estimated from the global-route wires before any repair.
+Run 19 slack is on wires extracted from its one-iteration detailed route;
+the DRC figure marked ‡ is the router's marker count (103,933 violations
+by its own count).
 

@@ -28,7 +28,13 @@ router: it rebuilt the flow from the committed files with the synthesis
 that keeps the handshake state encoding and one register per keypoint
 queue entry, through placement, scan stitching, the clock tree, global
 route (2,445 overflow) and one detailed-route iteration, to a GDS, with
-the ECO stage's repair off (`ECO_REPAIR=0`). The full sign-off run on this GDS is not yet recorded. The layout
+the ECO stage's repair off (`ECO_REPAIR=0`). The first full `signoff run` on this GDS started in the same session
+and had not ended when the session closed, so it is not recorded: by
+then lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure and placement had passed (antenna, rebuilt and frozen N/A), and
+the layout, timing and deck checks were still running. Routed timing
+from the flow's own extraction is WNS -529.8 ps, TNS -462.4 ns at SS and
+hold -176.3 ps at FF (`build/flow/final_timing.rpt`). The layout
 figures come from run 19 (commit 2f101ce, RTL 95f5d55) unless a row says
 otherwise. The main open causes are the routing congestion over the middle
 of the strip, which leaves overflow on M4 and M6 and stretches the gated
@@ -37,25 +43,25 @@ clock leaves, and the long paths from the `xscale` queues into `desc`
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -451.8 ps, -188.1 ns on the global-route wires | run 19 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 318.5 and 299.7 ps on the global-route wires; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2 and 8 late by up to 43 ps on the global-route wires; one port register 31.0 ps off at FF | run 19 |
-| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -194.4 ps on the global-route wires | run 19 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted | run 19, `make final_timing` |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated | run 19 |
+| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted | run 19, `make final_timing` |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
 | Cells | about 50,000 planned; at most 150,000 synthesized, buffers and ties aside | 146,219 (161,650 with buffers and ties), 174,375 placed after the tree | `signoff` size and placement checks on the run 19 repaired tree |
 | Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed (run 12) | runs 08, 12 |
-| SLVT cells | at most 32% | 15.2% (23,888 of 157,294) | `make cells_clocks_check`, run 08 |
-| Gated flops | at least 90% | 92.3% (26,624 of 28,834) | `make cells_clocks_check`, run 08 |
+| SLVT cells | at most 32% | 16.4% (28,549 of 174,375) | `make cells_clocks_check`, run 19 final |
+| Gated flops | at least 90% | 92.3% (26,625 of 28,833) | `make cells_clocks_check`, run 19 final |
 | Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
 | Gate-level runs | every run from every start | 24 of 24 on the synthesized netlist and on the netlist of the run 19 repaired tree, which the route does not change | `signoff run --only gatesim`, run 19 |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `make bench` |
 | Coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | `make bench` |
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
-| Reset from X | no control output unknown after reset | pass on the synthesized netlist | `make reset_check` |
-| Scan shift | every chain shifts | pass on the run 04 stitched netlist (15 chains of 1,885 or 1,886 flops, one of 450) | `make scan_check` |
+| Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
+| Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
 | Global route | no overflow | 2,445 overflow after ten extra iterations, 465 on M2, 1,045 on M4, 809 on M6 | run 19 |
-| Routing, DRC, LVS, static drop, power ratios | as the limits | detailed route: 103,933 violations after the first iteration, 20,973 after the third (that database was lost to a fill error); DRC, LVS, static drop and power ratios not yet recorded | run 19 |
+| Routing, DRC, LVS, static drop, power ratios | as the limits | detailed route: one iteration, 103,933 violations (50,384 markers); with three, 20,973 (that database was lost to a fill error); DRC, LVS, static drop and power ratios not recorded | run 19 |
 
 ## Own checks
 
