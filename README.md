@@ -12,7 +12,7 @@ own clock.
 
 ![Placed cells by unit](runs/images/placed_units.png)
 
-The picture shows the latest placement, cells coloured by unit (red `pix_in`,
+The picture shows the routed database of run 19, cells coloured by unit (red `pix_in`,
 orange `pyramid`, yellow `linebuf`, green `detect`, teal `nms`, blue `xscale`,
 purple `desc`, magenta `kp_out`, brown `regs`, macros black). The
 specification is `doc/plan.rst`, the ports and registers are in
