@@ -21,7 +21,7 @@ set_thread_count 14
 # 103,933 violations over the 2,445 overflow of the global route, and the
 # second ran at the same pace, so twenty would take over ten hours. The
 # router counts from iteration 0, so -droute_end_iter 2 runs three, which
-# took 95 minutes at 14 threads in run 19. The route is a measurement of the
+# took 80 minutes at 14 threads in run 19. The route is a measurement of the
 # first full pass, and the violations left decide the next floorplan and
 # placement changes, not more iterations.
 set drc_report $flow_build/route_drc.rpt
