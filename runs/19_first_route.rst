@@ -215,3 +215,44 @@ its own set of launch registers; the report reads the SPEF for each corner
 and takes the first launching register. The cause is not yet found, and
 until it is, neither figure is taken as the SRAM offset. The power ratios
 (``make power_check``) were not run on this database.
+
+Full sign-off run
+=================
+
+``signoff run signoff/mullion_fde.toml -j 12 --out build/signoff/full
+--record`` started on the run 19 GDS at 23:18 and had not ended when the
+session closed, so it is not recorded in ``runs/signoff.csv``. The checks
+that ended, from its log:
+
+=============  ======  ============================================================
+Check          Result  Figure
+=============  ======  ============================================================
+lock           PASS    2 of 2
+design         PASS    14 of 14
+bench          PASS    16 of 16
+coverage       PASS    3 of 3
+mutants        PASS    2 of 2 (7 survivors listed as notes)
+gatesim        PASS    24 of 24, synthesized and final netlists, 1,420 s
+size           PASS    2 of 2
+equiv          PASS    6 of 6
+rtl            PASS    7 of 7, 32 of 89,739 points on 20,000 random cycles, 1,984 s
+structure      PASS    7 of 7
+placement      PASS    4 of 4
+crossings      PASS    8 of 8, 3,248 s
+drc            FAIL    3 of 22 rules clean on 218 of 1,088 windows, 3,588 s
+antenna        N/A     the kit has no antenna rules
+=============  ======  ============================================================
+
+The DRC markers of the judged rules::
+
+    fail rule/M4.AUX.3: 1436 of 'M4 may not bend' at (267.20, 94.78) ...
+    fail rule/M4.S.1: 1162 of 'Min. vertical spacing between M4 : 24nm' at (267.30, 94.78) ...
+    fail rule/M4.S.2: 971 of 'Min. horizontal spacing between M4 : 40nm' at (275.29, 102.16) ...
+    fail rule/M5.S.2: 98 of 'Min. vertical spacing between M5 : 40nm' at (268.67, 95.94) ...
+    note: 121107 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Most judged markers lie around x 265 to 300 um, y 94 to 150 um, the middle
+of the strip above the macro block, where the global route left most of
+its M4 overflow. The remaining checks (routing, power, ir, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+goals, record, macros, grid) were still running when the session closed.

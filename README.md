@@ -31,8 +31,11 @@ route (2,445 overflow) and one detailed-route iteration, to a GDS, with
 the ECO stage's repair off (`ECO_REPAIR=0`). The first full `signoff run` on this GDS started in the same session
 and had not ended when the session closed, so it is not recorded: by
 then lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure and placement had passed (antenna, rebuilt and frozen N/A), and
-the layout, timing and deck checks were still running. Routed timing
+structure, placement and crossings had passed (antenna, rebuilt and frozen
+N/A), drc had failed (3 of 22 rules clean on 218 of 1,088 windows, with
+1,436 M4 bends, 1,162 and 971 M4 spacing markers and 12 other rules, most
+of them around x 265 to 300 um, y 94 to 150 um), and the timing, power,
+drop and LVS checks were still running. Routed timing
 from the flow's own extraction is WNS -529.8 ps, TNS -462.4 ns at SS and
 hold -176.3 ps at FF (`build/flow/final_timing.rpt`). The layout
 figures come from run 19 (commit 2f101ce, RTL 95f5d55) unless a row says
