@@ -251,8 +251,8 @@ The DRC markers of the judged rules::
     fail rule/M5.S.2: 98 of 'Min. vertical spacing between M5 : 40nm' at (268.67, 95.94) ...
     note: 121107 markers lie in 18 rules that stock blocks break too, and are not judged
 
-Most judged markers lie around x 265 to 300 um, y 94 to 150 um, the middle
-of the strip above the macro block, where the global route left most of
-its M4 overflow. The remaining checks (routing, power, ir, lvs, corners,
+The markers that the log names lie between x 265 and 375 um and y 85 and
+150 um, the middle of the strip above the macro block; the rest are in
+``build/signoff/full/report.json`` and were not read. The remaining checks (routing, power, ir, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
 goals, record, macros, grid) were still running when the session closed.

@@ -33,8 +33,8 @@ and had not ended when the session closed, so it is not recorded: by
 then lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, placement and crossings had passed (antenna, rebuilt and frozen
 N/A), drc had failed (3 of 22 rules clean on 218 of 1,088 windows, with
-1,436 M4 bends, 1,162 and 971 M4 spacing markers and 12 other rules, most
-of them around x 265 to 300 um, y 94 to 150 um), and the timing, power,
+1,436 M4 bends, 1,162 and 971 M4 spacing markers and 12 other rules; the
+markers its log names lie in the middle of the strip), and the timing, power,
 drop and LVS checks were still running. Routed timing
 from the flow's own extraction is WNS -529.8 ps, TNS -462.4 ns at SS and
 hold -176.3 ps at FF (`build/flow/final_timing.rpt`). The layout
