@@ -239,6 +239,7 @@ rtl            PASS    7 of 7, 32 of 89,739 points on 20,000 random cycles, 1,98
 structure      PASS    7 of 7
 placement      PASS    4 of 4
 crossings      PASS    8 of 8, 3,248 s
+grid           PASS    7 of 7, 4,925 s
 drc            FAIL    3 of 22 rules clean on 218 of 1,088 windows, 3,588 s
 antenna        N/A     the kit has no antenna rules
 =============  ======  ============================================================
@@ -255,4 +256,4 @@ The markers that the log names lie between x 265 and 375 um and y 85 and
 150 um, the middle of the strip above the macro block; the rest are in
 ``build/signoff/full/report.json`` and were not read. The remaining checks (routing, power, ir, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-goals, record, macros, grid) were still running when the session closed.
+goals, record, macros) were still running when the session closed.

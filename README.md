@@ -31,7 +31,7 @@ route (2,445 overflow) and one detailed-route iteration, to a GDS, with
 the ECO stage's repair off (`ECO_REPAIR=0`). The first full `signoff run` on this GDS started in the same session
 and had not ended when the session closed, so it is not recorded: by
 then lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, placement and crossings had passed (antenna, rebuilt and frozen
+structure, placement, crossings and grid had passed (antenna, rebuilt and frozen
 N/A), drc had failed (3 of 22 rules clean on 218 of 1,088 windows, with
 1,436 M4 bends, 1,162 and 971 M4 spacing markers and 12 other rules; the
 markers its log names lie in the middle of the strip), and the timing, power,
