@@ -219,41 +219,90 @@ until it is, neither figure is taken as the SRAM offset. The power ratios
 Full sign-off run
 =================
 
-``signoff run signoff/mullion_fde.toml -j 12 --out build/signoff/full
---record`` started on the run 19 GDS at 23:18 and had not ended when the
-session closed, so it is not recorded in ``runs/signoff.csv``. The checks
-that ended, from its log:
+A first full run (``signoff run signoff/mullion_fde.toml -j 12 --out
+build/signoff/full --record``) started on the run 19 GDS at 23:18 and had
+not ended when that session closed. It was made again from the start on
+the same files at 01:21 the next day, and ended after 13,470 s (3 h 45
+min) with ``SIGNOFF FAIL``: 22 checks passed, six failed, and six had
+nothing to judge. Its figures are in ``runs/signoff.csv``, and every failed
+item stands in ``signoff/pending``. Both modes (``func``, ``shift``) were
+timed at SS, TT and FF. From its log:
 
 =============  ======  ============================================================
 Check          Result  Figure
 =============  ======  ============================================================
 lock           PASS    2 of 2
-design         PASS    14 of 14
-bench          PASS    16 of 16
-coverage       PASS    3 of 3
-mutants        PASS    2 of 2 (7 survivors listed as notes)
-gatesim        PASS    24 of 24, synthesized and final netlists, 1,420 s
 size           PASS    2 of 2
-equiv          PASS    6 of 6
-rtl            PASS    7 of 7, 32 of 89,739 points on 20,000 random cycles, 1,984 s
 structure      PASS    7 of 7
+design         PASS    14 of 14
+bench          PASS    16 of 16; the runs took 53 s in all
+coverage       PASS    3 of 3
+equiv          PASS    6 of 6
+mutants        PASS    2 of 2 (7 survivors listed as notes)
+crossings      PASS    8 of 8
+gatesim        PASS    24 of 24, synthesized and final netlists
+rtl            PASS    7 of 7
 placement      PASS    4 of 4
-crossings      PASS    8 of 8, 3,248 s
-grid           PASS    7 of 7, 4,925 s
-drc            FAIL    3 of 22 rules clean on 218 of 1,088 windows, 3,588 s
+grid           PASS    7 of 7
+parasitics     PASS    3 of 3
+macros         PASS    7 of 7
+corners        PASS    11 of 11
+power          PASS    4 of 4; 90.634 mW on the full-load workload at TT
+exceptions     PASS    3 of 3
+constrained    PASS    19 of 19
+sdc            PASS    21 of 21
+ir             PASS    2 of 2, static, with ideal supplies on the 58 M7
+                       pin shapes of each rail
+goals          PASS    2 of 2; frame_cycles 1,992,780
+drc            FAIL    3 of 22 rules clean on 218 of 1,088 windows
+lvs            FAIL    6 of 7: 4,161 shorts, VDD to VSS among them
+routing        FAIL    4 of 45: 12,625 shorts; 24,345 M2 end-of-line
+                       keep-out markers; 41 rule items over
+slack          FAIL    24 of 36 (below)
+clocks         FAIL    11 of 16 (below)
+electrical     FAIL    1 of 13: 6,180 pins over their slew limit at SS,
+                       worst 1,075 ps; 14 over their capacitance limit
 antenna        N/A     the kit has no antenna rules
+frozen         N/A     the configuration freezes nothing
+rebuilt        N/A     no view is listed
+levels         N/A     no macro is a hardened block
+faults         N/A     no fault run is listed
+record         N/A     22 figures written to ``runs/signoff.csv``
 =============  ======  ============================================================
+
+The slack and clock items that failed::
+
+    fail setup/func/SS: -0.52981 ns, u_detect/t2_column[0]$_DFFE_PN_/QN to u_detect/circle[40]$_DFF_P_/D; 4710 of 60541 endpoints miss, by 462.5 ns in all
+    fail setup/func/TT: -0.36748 ns, same path; 342 endpoints miss, by 20.52 ns
+    fail setup/func/FF: -0.30285 ns, same path; 57 endpoints miss, by 3.748 ns
+    fail hold/func/FF: -0.17633 ns, u_linebuf/g_bank[0].u_bank.ce_q$_SDFF_PP0_/QN to u_linebuf/g_bank[0].u_bank.read_en_q$_DFF_P_/D; 2788 of 60532 endpoints miss, by 94.47 ns in all
+    fail hold/func/SS: -0.15674 ns, u_pyramid/pyr_rd_word[5]$_SDFFE_PP0P_/QN to u_xscale/fetch/data[100]$_DFF_P_/SI; 1516 endpoints miss
+    fail pulse_width/func/SS: -0.12694 ns, u_linebuf/g_bank[1].u_bank.read_en_q$_DFF_P_/CLK; 5 of 28833 endpoints miss
+    fail port_skew/func/SS/clk: 0.094028 ns (at most 0.05), u_pix_in/port_data_q[28]$_DFF_P_/CLK; 38 of 197 port registers over
+    fail slew/func/TT: 540.64 ps (at most 60), u_linebuf/g_bank[1].u_bank.read_en_q$_DFF_P_/CLK; 429 of 28833 pins over
+
+The shift mode fails the same hold items; its setup items pass. Sign-off's
+setup and hold figures equal those of the flow's own routed timing
+(``make final_timing``: -529.81 ps and -176.33 ps), so the flow's
+extraction and corner handling match sign-off's on this database.
 
 The DRC markers of the judged rules::
 
     fail rule/M4.AUX.3: 1436 of 'M4 may not bend' at (267.20, 94.78) ...
     fail rule/M4.S.1: 1162 of 'Min. vertical spacing between M4 : 24nm' at (267.30, 94.78) ...
     fail rule/M4.S.2: 971 of 'Min. horizontal spacing between M4 : 40nm' at (275.29, 102.16) ...
-    fail rule/M5.S.2: 98 of 'Min. vertical spacing between M5 : 40nm' at (268.67, 95.94) ...
+    fail rule/V4.S.1-2-3: 156 of 'Min. spacing between V4 : 33nm' at (268.67, 95.94) ...
     note: 121107 markers lie in 18 rules that stock blocks break too, and are not judged
 
 The markers that the log names lie between x 265 and 375 um and y 85 and
-150 um, the middle of the strip above the macro block; the rest are in
-``build/signoff/full/report.json`` and were not read. The remaining checks (routing, power, ir, lvs, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
-goals, record, macros) were still running when the session closed.
+150 um, the middle of the strip above the macro block, where the global
+route left its overflow. Every miss has one cause in common: the route is
+one iteration of a congested design, so its shorts, slews and clock
+detours were never repaired. Run 20 takes on the congestion.
+
+While this run was in progress, ``rtl/linebuf.sv`` and ``design.json`` in
+the working copy were edited for about two minutes (01:28 to 01:30) and
+restored. From the times of their files, the checks that read the RTL
+(design, bench, coverage, mutants, equiv, rtl) had started their last RTL
+build by 01:27:11, before the edit, and the power activity simulated the
+final netlist. No check was rerun for it.
