@@ -28,14 +28,13 @@ router: it rebuilt the flow from the committed files with the synthesis
 that keeps the handshake state encoding and one register per keypoint
 queue entry, through placement, scan stitching, the clock tree, global
 route (2,445 overflow) and one detailed-route iteration, to a GDS, with
-the ECO stage's repair off (`ECO_REPAIR=0`). The first full `signoff run` on this GDS started in the same session
-and had not ended when the session closed, so it is not recorded: by
-then lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, placement, crossings and grid had passed (antenna, rebuilt and frozen
-N/A), drc had failed (3 of 22 rules clean on 218 of 1,088 windows, with
-1,436 M4 bends, 1,162 and 971 M4 spacing markers and 12 other rules; the
-markers its log names lie in the middle of the strip), and the timing, power,
-drop and LVS checks were still running. Routed timing
+the ECO stage's repair off (`ECO_REPAIR=0`). The full `signoff run` on
+this GDS (both modes, SS, TT and FF) ended with SIGNOFF FAIL: 22 checks
+pass, and routing, drc, lvs, slack, clocks and electrical fail; every failed
+item stands in `signoff/pending` with its figure and cause, and the run's
+figures are in `runs/signoff.csv` (run 19 record). All six come from one
+cause: a one-iteration route of a design whose global route overflowed in
+the middle of the strip, with no repair after it. Routed timing
 from the flow's own extraction is WNS -529.8 ps, TNS -462.4 ns at SS and
 hold -176.3 ps at FF (`build/flow/final_timing.rpt`). The layout
 figures come from run 19 (commit 2f101ce, RTL 95f5d55) unless a row says
@@ -46,7 +45,7 @@ clock leaves, and the long paths from the `xscale` queues into `desc`
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted | run 19, `make final_timing` |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | run 19, `make final_timing`, full `signoff run` |
 | Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated | run 19 |
 | Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted | run 19, `make final_timing` |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
@@ -64,7 +63,11 @@ clock leaves, and the long paths from the `xscale` queues into `desc`
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
 | Global route | no overflow | 2,445 overflow after ten extra iterations, 465 on M2, 1,045 on M4, 809 on M6 | run 19 |
-| Routing, DRC, LVS, static drop, power ratios | as the limits | detailed route: one iteration, 103,933 violations (50,384 markers); with three, 20,973 (that database was lost to a fill error); DRC, LVS, static drop and power ratios not recorded | run 19 |
+| Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over | run 19, full `signoff run` |
+| DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
+| LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
+| Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
+| Power | | 90.634 mW at TT on the full-load workload | run 19, full `signoff run` |
 
 ## Own checks
 
