@@ -117,7 +117,7 @@ power_bad:
 	@mkdir -p $(CHECKS_BAD)/power
 	python3 scripts/checks/power_ratios.py $(CHECKS_CASES)/power_full.json \
 	  $(CHECKS_CASES)/power_camera.json $(CHECKS_CASES)/power_idle.json
-	sed 's/"power_mw": 41.2/"power_mw": 49.2/' $(CHECKS_CASES)/power_idle.json > $(CHECKS_BAD)/power/idle.json
+	sed 's/"value": 41.2,/"value": 49.2,/' $(CHECKS_CASES)/power_idle.json > $(CHECKS_BAD)/power/idle.json
 	$(call checks_expect_failure,python3 scripts/checks/power_ratios.py $(CHECKS_CASES)/power_full.json \
 	  $(CHECKS_CASES)/power_camera.json $(CHECKS_BAD)/power/idle.json,$(CHECKS_BAD)/power.log,power_bad,^FAIL  idle / full )
 

@@ -34,11 +34,13 @@ def cell_power(name, run, path):
     total = items.get("total", {})
     if f"on the run {run}," not in total.get("text", ""):
         fail(name, f"{path} is not from the run {run}: '{total.get('text', 'no total item')}'")
+    # Each figure of a check is an object whose 'value' is the number
     figures = check.get("figures", {})
     try:
-        total_mw, macro_mw = float(figures["power_mw"]), float(figures["macro_power_mw"])
+        total_mw = float(figures["power_mw"]["value"])
+        macro_mw = float(figures["macro_power_mw"]["value"])
     except (KeyError, TypeError, ValueError):
-        fail(name, f"{path} lacks power_mw or macro_power_mw")
+        fail(name, f"{path} lacks the value of power_mw or macro_power_mw")
     cells_mw = total_mw - macro_mw
     if not cells_mw > 0:
         fail(name, f"standard-cell power {cells_mw:.3f} mW in {path}")
