@@ -10,6 +10,7 @@
     "rtl/sram_256x256.sv",
     "rtl/linebuf_bank.sv",
     "rtl/row_guard.sv",
+    "rtl/linebuf_return.sv",
     "rtl/linebuf.sv",
     "rtl/pix_in.sv",
     "rtl/pyramid.sv",

@@ -370,6 +370,18 @@ registered at the macro's inputs at edge t+1, the macro captures it at edge
 t+2, the read register takes the data at edge t+3, and the requesting unit
 sees it in its own register after edge t+4 (read latency 4).
 
+The word returns to its reader along the macros rather than through one
+central select. Each reader has a tap among the macros, which stand in order
+from west to east: the read registers of the macros below the tap pass the
+word up the macro order, each adding its own word when it is the one selected,
+those from the tap on pass it down, and the two chains meet at the tap. The
+image readers' taps lie between macros 4 and 5, in the middle of the strip, so
+that no chain spans more than half of it; score reads use macros 7 to 9 only,
+and their chain ends at macro 7. One 256-bit bus of each reader then crosses
+any point of the strip; a central select takes the read data of all ten macros
+to one place. Each stage of a chain is kept as a module so that synthesis
+cannot rebalance the chain into a tree.
+
 4.3 Row guard
 -------------
 

@@ -66,6 +66,34 @@ proc wrapper_chain {iterm} {
     return $chain
 }
 
+# The loads of a read register that belong to read return stages
+# (linebuf_return), behind at most one inverter or buffer
+proc return_gates {reg} {
+    set gates {}
+    set frontier [list $reg]
+    for {set level 0} {$level < 2} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set cell [$load getInst]
+                    if {$cell eq $inst || $cell in $gates} continue
+                    if {[string match {*g_return*} [$cell getName]]} {
+                        lappend gates $cell
+                    } elseif {$level == 0 && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                        lappend gates $cell
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $gates
+}
+
 set dbu   [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} { set site $found }
@@ -108,6 +136,45 @@ foreach macro [$block getInsts] {
 puts "\[flow\] bank wrappers: $moved cells moved beside their macro pins"
 if {$moved == 0} {
     stop_flow "no bank register found at a macro pin"
+}
+
+# The read return stages that take a macro's read registers start above the
+# mouth of its channel, on its side, and stay free. Left where the first
+# global placement put them (run 20), a detector chain's stage of macro 9
+# stood 90 um east of its macro with its select 300 um away (220 ps of setup
+# lost after placement); held in the channel beside the registers, they
+# jammed its pin access (292,116 overflow in a probe route).
+set return_band 10.0
+set returned 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $macro_master} continue
+    set box [$macro getBBox]
+    set top [expr {[$box yMax] / double($dbu) + $halo_um}]
+    if {[$macro getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] / double($dbu) + $halo_um}]
+    } else {
+        set x0 [expr {[$box xMin] / double($dbu) - $halo_um - 8.0}]
+    }
+    set bit 0
+    foreach iterm [$macro getITerms] {
+        if {![string match {rd_out*} [[$iterm getMTerm] getName]]} continue
+        foreach reg [wrapper_chain $iterm] {
+            foreach gate [return_gates $reg] {
+                set x [expr {$x0 + ($bit / 32) * 1.0}]
+                set y [expr {$top + ($bit % 32) * $return_band / 32.0}]
+                lassign [wrapper_site $x $y] x y
+                $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $gate setPlacementStatus PLACED
+                if {[string match {*g_return*} [$gate getName]]} { incr returned }
+            }
+        }
+        incr bit
+    }
+}
+puts "\[flow\] bank wrappers: $returned read return gates start above their channels"
+# 43 stages of 256 bits: four readers on ten macros, score reads on three
+if {$returned != 43 * 256} {
+    stop_flow "found $returned read return gates behind the read registers, not [expr {43 * 256}]"
 }
 
 

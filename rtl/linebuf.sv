@@ -385,16 +385,6 @@ module linebuf
   localparam int XS    = 3;
   localparam int DESC  = 4;
 
-  function automatic word_data_t select_word(macro_mask_t select, word_data_t [MACROS-1:0] data);
-    word_data_t word;
-
-    word = '0;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      word |= select[macro] ? data[macro] : '0;
-    end
-    return word;
-  endfunction
-
   logic [CLIENTS-1:0] granted;
   logic [CLIENTS-1:0] valid1_q;
   logic [CLIENTS-1:0] valid2_q;
@@ -445,11 +435,6 @@ module linebuf
   macro_t      score_macro2_q;
   macro_t      xs_macro2_q;
   macro_t      desc_macro2_q;
-  macro_mask_t pyr_select_q;
-  macro_mask_t det_select_q;
-  macro_mask_t score_select_q;
-  macro_mask_t xs_select_q;
-  macro_mask_t desc_select_q;
 
   always_ff @(posedge return_clk) begin
     pyr_macro2_q   <= pyr_macro1_q;
@@ -457,12 +442,6 @@ module linebuf
     score_macro2_q <= score_macro1_q;
     xs_macro2_q    <= xs_macro1_q;
     desc_macro2_q  <= desc_macro1_q;
-
-    pyr_select_q   <= macro_bit(pyr_macro2_q);
-    det_select_q   <= macro_bit(det_macro2_q);
-    score_select_q <= macro_bit(score_macro2_q);
-    xs_select_q    <= macro_bit(xs_macro2_q);
-    desc_select_q  <= macro_bit(desc_macro2_q);
   end
 
   assign pyr_rd_valid   = valid3_q[PYR];
@@ -471,11 +450,91 @@ module linebuf
   assign xs_rd_valid    = valid3_q[XS];
   assign desc_rd_valid  = valid3_q[DESC];
 
-  assign pyr_rd_data   = select_word(pyr_select_q, bank_rdata);
-  assign det_rd_data   = select_word(det_select_q, bank_rdata);
-  assign score_rd_data = select_word(score_select_q, bank_rdata);
-  assign xs_rd_data    = select_word(xs_select_q, bank_rdata);
-  assign desc_rd_data  = select_word(desc_select_q, bank_rdata);
+  // --------------------------------------------------------------------------
+  // Chained select
+  // --------------------------------------------------------------------------
+
+  // Each reader's word is collected along the banks in two chains that meet
+  // at the reader's tap: banks below the tap pass their word up the bank
+  // order, banks from the tap on pass it down. The banks stand in order from
+  // west to east, so that one bus of each reader crosses any point of the
+  // strip. The image taps sit between macros 4 and 5, in the middle, which
+  // keeps each chain to half the strip: a reader's register may then stand
+  // in the middle and its unit take the word from there in the next cycle.
+  // Score lines live in macros 7 to 9 only (score_macro), so the score chain
+  // has three stages and ends at macro 7.
+  localparam int TAP   [CLIENTS] = '{5, 5, 7, 5, 5};
+  localparam int FIRST [CLIENTS] = '{0, 0, 7, 0, 0};
+
+  macro_t     [CLIENTS-1:0]              read_macro;
+  word_data_t [CLIENTS-1:0][MACROS-1:0] chain;
+  word_data_t [CLIENTS-1:0]              return_data;
+
+  assign read_macro[PYR]   = pyr_macro2_q;
+  assign read_macro[DET]   = det_macro2_q;
+  assign read_macro[SCORE] = score_macro2_q;
+  assign read_macro[XS]    = xs_macro2_q;
+  assign read_macro[DESC]  = desc_macro2_q;
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_return
+    for (genvar macro = 0; macro < MACROS; macro++) begin : g_stage
+      if (macro < FIRST[client]) begin : g_none
+        assign chain[client][macro] = '0;
+      end else if (macro < TAP[client]) begin : g_up
+        // Word passes up the bank order toward the tap
+        if (macro == FIRST[client]) begin : g_end
+          linebuf_return #(.MACRO(macro), .CHAINED(1'b0)) u_stage (
+            .return_clk (return_clk),
+            .read_macro (read_macro[client]),
+            .rdata      (bank_rdata[macro]),
+            .chain_in   ('0),
+            .chain_out  (chain[client][macro])
+          );
+        end else begin : g_link
+          linebuf_return #(.MACRO(macro), .CHAINED(1'b1)) u_stage (
+            .return_clk (return_clk),
+            .read_macro (read_macro[client]),
+            .rdata      (bank_rdata[macro]),
+            .chain_in   (chain[client][macro-1]),
+            .chain_out  (chain[client][macro])
+          );
+        end
+      end else begin : g_down
+        // Word passes down the bank order toward the tap
+        if (macro == MACROS - 1) begin : g_end
+          linebuf_return #(.MACRO(macro), .CHAINED(1'b0)) u_stage (
+            .return_clk (return_clk),
+            .read_macro (read_macro[client]),
+            .rdata      (bank_rdata[macro]),
+            .chain_in   ('0),
+            .chain_out  (chain[client][macro])
+          );
+        end else begin : g_link
+          linebuf_return #(.MACRO(macro), .CHAINED(1'b1)) u_stage (
+            .return_clk (return_clk),
+            .read_macro (read_macro[client]),
+            .rdata      (bank_rdata[macro]),
+            .chain_in   (chain[client][macro+1]),
+            .chain_out  (chain[client][macro])
+          );
+        end
+      end
+    end
+
+    if (TAP[client] == FIRST[client]) begin : g_down_only
+      assign return_data[client] = chain[client][TAP[client]];
+    end else if (TAP[client] == MACROS) begin : g_up_only
+      assign return_data[client] = chain[client][MACROS-1];
+    end else begin : g_both
+      assign return_data[client] = chain[client][TAP[client]-1] | chain[client][TAP[client]];
+    end
+  end
+
+  assign pyr_rd_data   = return_data[PYR];
+  assign det_rd_data   = return_data[DET];
+  assign score_rd_data = return_data[SCORE];
+  assign xs_rd_data    = return_data[XS];
+  assign desc_rd_data  = return_data[DESC];
 
   // --------------------------------------------------------------------------
   // Checks
