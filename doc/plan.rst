@@ -379,8 +379,9 @@ image readers' taps lie between macros 4 and 5, in the middle of the strip, so
 that no chain spans more than half of it; score reads use macros 7 to 9 only,
 and their chain ends at macro 7. One 256-bit bus of each reader then crosses
 any point of the strip; a central select takes the read data of all ten macros
-to one place. Each stage of a chain is kept as a module so that synthesis
-cannot rebalance the chain into a tree.
+to one place. Each stage is built of four 64-bit slices, each with its own
+select register, and each slice is kept as a module so that synthesis cannot
+rebalance the chain into a tree or merge the select registers.
 
 4.3 Row guard
 -------------

@@ -462,7 +462,10 @@ module linebuf
   // keeps each chain to half the strip: a reader's register may then stand
   // in the middle and its unit take the word from there in the next cycle.
   // Score lines live in macros 7 to 9 only (score_macro), so the score chain
-  // has three stages and ends at macro 7.
+  // has three stages and ends at macro 7. Each stage is built of 64-bit
+  // slices, each with its own select register.
+  localparam int SLICE  = 64;
+  localparam int SLICES = WORD_BITS / SLICE;
   localparam int TAP   [CLIENTS] = '{5, 5, 7, 5, 5};
   localparam int FIRST [CLIENTS] = '{0, 0, 7, 0, 0};
 
@@ -483,40 +486,48 @@ module linebuf
       end else if (macro < TAP[client]) begin : g_up
         // Word passes up the bank order toward the tap
         if (macro == FIRST[client]) begin : g_end
-          linebuf_return #(.MACRO(macro), .CHAINED(1'b0)) u_stage (
-            .return_clk (return_clk),
-            .read_macro (read_macro[client]),
-            .rdata      (bank_rdata[macro]),
-            .chain_in   ('0),
-            .chain_out  (chain[client][macro])
-          );
+          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            linebuf_return #(.MACRO(macro), .CHAINED(1'b0), .BITS(SLICE)) u_stage (
+              .return_clk (return_clk),
+              .read_macro (read_macro[client]),
+              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
+              .chain_in   ('0),
+              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
+            );
+          end
         end else begin : g_link
-          linebuf_return #(.MACRO(macro), .CHAINED(1'b1)) u_stage (
-            .return_clk (return_clk),
-            .read_macro (read_macro[client]),
-            .rdata      (bank_rdata[macro]),
-            .chain_in   (chain[client][macro-1]),
-            .chain_out  (chain[client][macro])
-          );
+          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            linebuf_return #(.MACRO(macro), .CHAINED(1'b1), .BITS(SLICE)) u_stage (
+              .return_clk (return_clk),
+              .read_macro (read_macro[client]),
+              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
+              .chain_in   (chain[client][macro-1][slice*SLICE +: SLICE]),
+              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
+            );
+          end
         end
       end else begin : g_down
         // Word passes down the bank order toward the tap
         if (macro == MACROS - 1) begin : g_end
-          linebuf_return #(.MACRO(macro), .CHAINED(1'b0)) u_stage (
-            .return_clk (return_clk),
-            .read_macro (read_macro[client]),
-            .rdata      (bank_rdata[macro]),
-            .chain_in   ('0),
-            .chain_out  (chain[client][macro])
-          );
+          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            linebuf_return #(.MACRO(macro), .CHAINED(1'b0), .BITS(SLICE)) u_stage (
+              .return_clk (return_clk),
+              .read_macro (read_macro[client]),
+              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
+              .chain_in   ('0),
+              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
+            );
+          end
         end else begin : g_link
-          linebuf_return #(.MACRO(macro), .CHAINED(1'b1)) u_stage (
-            .return_clk (return_clk),
-            .read_macro (read_macro[client]),
-            .rdata      (bank_rdata[macro]),
-            .chain_in   (chain[client][macro+1]),
-            .chain_out  (chain[client][macro])
-          );
+          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            linebuf_return #(.MACRO(macro), .CHAINED(1'b1), .BITS(SLICE)) u_stage (
+              .return_clk (return_clk),
+              .read_macro (read_macro[client]),
+              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
+              .chain_in   (chain[client][macro+1][slice*SLICE +: SLICE]),
+              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
+            );
+          end
         end
       end
     end

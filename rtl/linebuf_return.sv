@@ -1,5 +1,5 @@
 // ============================================================================
-// linebuf_return.sv : one bank's stage of one reader's chained read return
+// linebuf_return.sv : one slice of one bank's stage of a reader's read return
 // ============================================================================
 //
 // Each reader's read data passes along the strip from bank to bank. A stage
@@ -11,23 +11,27 @@
 //
 // The select register is the one that a central select would hold for this
 // bank: it is set two cycles after the grant, when the bank's read register
-// holds the word.
+// holds the word. Each slice of the word has a select register of its own, so
+// that one register drives the gates of a few micrometres of the macro's pin
+// edge; one register for the whole word spent over 500 ps in its fan-out tree
+// after placement (run 20).
 
 (* keep_hierarchy *)
 module linebuf_return
   import mullion_pkg::*;
 #(
   parameter int MACRO   = 0,
-  parameter bit CHAINED = 1'b1
+  parameter bit CHAINED = 1'b1,
+  parameter int BITS    = 64
 )(
-  input  logic       return_clk,
-  input  macro_t     read_macro,
-  input  word_data_t rdata,
+  input  logic            return_clk,
+  input  macro_t          read_macro,
+  input  logic [BITS-1:0] rdata,
   // The first stage of a chain has nothing to add to its word
   /* verilator lint_off UNUSEDSIGNAL */
-  input  word_data_t chain_in,
+  input  logic [BITS-1:0] chain_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output word_data_t chain_out
+  output logic [BITS-1:0] chain_out
 );
 
   logic select_q;
