@@ -481,53 +481,32 @@ module linebuf
 
   for (genvar client = 0; client < CLIENTS; client++) begin : g_return
     for (genvar macro = 0; macro < MACROS; macro++) begin : g_stage
+      // Below the tap the word passes up the bank order, from it on down;
+      // the stage at a chain's far end has nothing to add
+      localparam bit UP      = macro < TAP[client];
+      localparam bit CHAINED = UP ? macro > FIRST[client] : macro < MACROS - 1;
+
       if (macro < FIRST[client]) begin : g_none
         assign chain[client][macro] = '0;
-      end else if (macro < TAP[client]) begin : g_up
-        // Word passes up the bank order toward the tap
-        if (macro == FIRST[client]) begin : g_end
-          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-            linebuf_return #(.MACRO(macro), .CHAINED(1'b0), .BITS(SLICE)) u_stage (
-              .return_clk (return_clk),
-              .read_macro (read_macro[client]),
-              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
-              .chain_in   ('0),
-              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
-            );
-          end
-        end else begin : g_link
-          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-            linebuf_return #(.MACRO(macro), .CHAINED(1'b1), .BITS(SLICE)) u_stage (
-              .return_clk (return_clk),
-              .read_macro (read_macro[client]),
-              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
-              .chain_in   (chain[client][macro-1][slice*SLICE +: SLICE]),
-              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
-            );
-          end
+      end else begin : g_used
+        word_data_t chain_in;
+
+        if (!CHAINED) begin : g_end
+          assign chain_in = '0;
+        end else if (UP) begin : g_up
+          assign chain_in = chain[client][macro-1];
+        end else begin : g_down
+          assign chain_in = chain[client][macro+1];
         end
-      end else begin : g_down
-        // Word passes down the bank order toward the tap
-        if (macro == MACROS - 1) begin : g_end
-          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-            linebuf_return #(.MACRO(macro), .CHAINED(1'b0), .BITS(SLICE)) u_stage (
-              .return_clk (return_clk),
-              .read_macro (read_macro[client]),
-              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
-              .chain_in   ('0),
-              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
-            );
-          end
-        end else begin : g_link
-          for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-            linebuf_return #(.MACRO(macro), .CHAINED(1'b1), .BITS(SLICE)) u_stage (
-              .return_clk (return_clk),
-              .read_macro (read_macro[client]),
-              .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
-              .chain_in   (chain[client][macro+1][slice*SLICE +: SLICE]),
-              .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
-            );
-          end
+
+        for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+          linebuf_return #(.MACRO(macro), .CHAINED(CHAINED), .BITS(SLICE)) u_stage (
+            .return_clk (return_clk),
+            .read_macro (read_macro[client]),
+            .rdata      (bank_rdata[macro][slice*SLICE +: SLICE]),
+            .chain_in   (chain_in[slice*SLICE +: SLICE]),
+            .chain_out  (chain[client][macro][slice*SLICE +: SLICE])
+          );
         end
       end
     end
