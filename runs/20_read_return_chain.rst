@@ -139,7 +139,10 @@ chain stages that repair left behind one buffer takes 302 ps::
     slack (VIOLATED)                                                                   -167.7
 
 ``signoff run --early`` on D's ``place_global.odb`` passed (4 checks), and
-``make bench`` passed on D's RTL (design, bench, coverage, mutants).
+``make bench`` passed on D's RTL (design, bench, coverage, mutants). Commit
+cba7eb5 then folds the four copies of the stage instance into one; only
+instance names change, and ``make bench`` passed again on it. D was placed
+from commit 7117283, before that change.
 
 Tree and global route of C
 ==========================
@@ -155,3 +158,38 @@ Hold WNS at FF after repair       -52.73 ps           -28.51 ps
 clk skew at SS / FF (estimated)   142.9 / 117.6 ps    106.2 / 79.9 ps
 SRAM clock early at FF            50.7 to 80.5 ps     4.6 (bank 4) to 80.2 ps
 ================================  ==================  ===================
+
+The route stage's global route of C (``make route THREADS=8
+DROUTE_END_ITER=0``, ten extra iterations, 28 minutes) left 280 overflow,
+against 2,445 for run 19::
+
+    Layer   Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+    M2      1577130    697787   44.24%     2 / 0 / 40
+    M3      2534429   1046318   41.28%     0 / 4 / 22
+    M4      1957277    798737   40.81%     3 / 1 / 123
+    M5      2171175    535043   24.64%     1 / 3 / 23
+    M6      1657046    579899   35.00%     3 / 0 / 48
+    M7      1666459    130563    7.83%     0 / 3 / 24
+    Total  11563516   3788347   32.76%     9 / 11 / 280
+    [flow] after global route
+    worst slack max -753.34
+    tns max -440582.19
+    worst slack min -133.45
+    [clock] clk  ss  registers  28376  insertion min  622.9  max  915.1  mean  737.3  skew 292.2 ps
+    [clock] clk  ff  registers  28376  insertion min  412.4  max  632.1  mean  503.5  skew 219.8 ps
+
+The overflow is nearly gone, but setup on the global-route wires is worse
+than run 19's (-451.8 ps, -188.1 ns), while clock skew and hold improve
+(run 19: 318.5 and 299.7 ps, hold -194.4 ps). The worst paths on these
+wires were not yet read when this record was written. The detailed route
+of C was started after the record and is not part of it.
+
+Open
+====
+
+* Setup on the global-route wires of C: read the worst paths; the select
+  fan-out and the unbuffered links between chain stages are the first
+  suspects from placement.
+* D through the tree and the global route (its tree was started from D's
+  placement at 4 threads).
+* The detailed route of a design with no overflow.

@@ -21,8 +21,16 @@ specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
-changes need a reason from a report, a review or a failing test. The outline
-is fixed from that RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
+changes need a reason from a report, a review or a failing test. Since the
+freeze one such change has landed: each reader's word now returns along the
+macros in a chain instead of through one central select (commits 2b28dcf,
+7117283 and cba7eb5; plan section 4.2), for the overflow that run 19's congestion
+report traced to the read data of all ten macros crossing the middle of the
+strip. Run 20 placed it and routed it globally (280 overflow after the tree, against
+2,445 for run 19, but setup on the global-route wires 300 ps worse), and has
+not routed it in detail; the layout figures below
+come from run 19, whose GDS was built from the RTL before the change. The outline
+is fixed from the frozen RTL (core 626.40 x 156.60 um, die 630.72 x 160.92 um,
 101,495 um2; plan section 7). Run 19 is the first to pass the detailed
 router: it rebuilt the flow from the committed files with the synthesis
 that keeps the handshake state encoding and one register per keypoint
@@ -38,10 +46,11 @@ the middle of the strip, with no repair after it. Routed timing
 from the flow's own extraction is WNS -529.8 ps, TNS -462.4 ns at SS and
 hold -176.3 ps at FF (`build/flow/final_timing.rpt`). The layout
 figures come from run 19 (commit 2f101ce, RTL 95f5d55) unless a row says
-otherwise. The main open causes are the routing congestion over the middle
-of the strip, which leaves overflow on M4 and M6 and stretches the gated
-clock leaves, and the long paths from the `xscale` queues into `desc`
-(run 19 record).
+otherwise. The main open items are setup on the chained read return, whose select
+fan-out and stage links are the worst paths after placement and whose
+global-route timing is worse than run 19's (run 20 record), the detailed
+route of a design without overflow, the power ratios with no frame and at
+one camera's rate, and the long paths from the `xscale` queues into `desc`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,12 +71,13 @@ clock leaves, and the long paths from the `xscale` queues into `desc`
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | 2,445 overflow after ten extra iterations, 465 on M2, 1,045 on M4, 809 on M6 | run 19 |
+| Global route | no overflow | 2,445 overflow after ten extra iterations, 465 on M2, 1,045 on M4, 809 on M6 (run 19); with the chained read return 280 after the tree (run 20 C, from commit 2b28dcf, with setup on the global-route wires at -753 ps against run 19's -452 ps), and 637 in a probe of the placed committed RTL against 2,694 for run 19's placement | runs 19 and 20 |
 | Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over | run 19, full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
-| Power | | 90.634 mW at TT on the full-load workload | run 19, full `signoff run` |
+| Power | | 90.634 mW at TT on the full-load workload, 58.27 mW of it in the macros | run 19, full `signoff run` |
+| Power ratios (own check) | standard-cell power with no frame at most 15%, at one camera's rate at most 40% of full load | fail: 30.9% with no frame and 41.7% at one camera's rate (9.99, 13.50 and 32.37 mW of cells); with no frame the clock tree takes 6.38 mW and the flops 3.09 mW | run 19 final, `make power_check` |
 
 ## Own checks
 
