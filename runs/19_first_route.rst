@@ -213,8 +213,24 @@ routed database: the check puts bank 0 40.7 ps early, the clock report
 37.9 ps late. The check extracts the wires and times with 5% OCV against
 its own set of launch registers; the report reads the SPEF for each corner
 and takes the first launching register. The cause is not yet found, and
-until it is, neither figure is taken as the SRAM offset. The power ratios
-(``make power_check``) were not run on this database.
+until it is, neither figure is taken as the SRAM offset. 
+
+``make power_check`` (three ``signoff run --only power`` workloads on
+this database, TT) first stopped in its own script, which read each figure
+of the power check as a bare number where signoff 1.6d writes an object
+with a ``value``; commit ea4cfb1 mends the script and its test cases. The
+ratios then fail::
+
+    PASS  full               32.37 mW of cells (90.63 mW total, 58.27 mW macros)
+    PASS  camera             13.50 mW of cells (71.69 mW total, 58.19 mW macros)
+    PASS  idle               9.99 mW of cells (68.18 mW total, 58.19 mW macros)
+    FAIL  camera / full      41.7% of full-load cell power (at most 40%)
+    FAIL  idle / full        30.9% of full-load cell power (at most 15%)
+
+With no frame the cells still draw 6.38 mW of clock power and 3.09 mW in
+the flops (sequential), against 11.58 and 10.25 mW at full load: the tree
+above the clock gates and the 2,208 flops on the free clock keep toggling.
+Both ratios stand as misses of the own checks.
 
 Full sign-off run
 =================
