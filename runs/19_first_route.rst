@@ -213,7 +213,7 @@ routed database: the check puts bank 0 40.7 ps early, the clock report
 37.9 ps late. The check extracts the wires and times with 5% OCV against
 its own set of launch registers; the report reads the SPEF for each corner
 and takes the first launching register. The cause is not yet found, and
-until it is, neither figure is taken as the SRAM offset. 
+until it is, neither figure is taken as the SRAM offset.
 
 ``make power_check`` (three ``signoff run --only power`` workloads on
 this database, TT) first stopped in its own script, which read each figure
