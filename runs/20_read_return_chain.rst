@@ -180,16 +180,39 @@ against 2,445 for run 19::
 
 The overflow is nearly gone, but setup on the global-route wires is worse
 than run 19's (-451.8 ps, -188.1 ns), while clock skew and hold improve
-(run 19: 318.5 and 299.7 ps, hold -194.4 ps). The worst paths on these
-wires were not yet read when this record was written. The detailed route
-of C was started after the record and is not part of it.
+(run 19: 318.5 and 299.7 ps, hold -194.4 ps). The worst path, read from
+``global_routed.odb`` with ``estimate_parasitics -global_routing`` at SS::
+
+    u_linebuf/g_return[4].g_stage[4]...u_stage/select_q$_DFF_P_/CLK              735.5
+    .../select_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)                          91.1   826.6
+    .../load_slew4472/Y (BUFx16f_ASAP7_75t_SL)                            244.5  1090.8
+    .../wire4470/Y (BUFx16f_ASAP7_75t_SL)                                 307.0  1397.7
+    .../wire4468/Y (BUFx16f_ASAP7_75t_SL)                                 119.6  1578.4
+    .../_264_/Y (AO21x2_ASAP7_75t_SL)                                     103.5  1682.0
+    u_linebuf/wire948/Y (BUFx16f_ASAP7_75t_R), 73.4 fF                     47.4  1729.4
+    u_linebuf/wire946/Y (BUFx16f_ASAP7_75t_SL)                            556.1  2285.5
+    u_linebuf/_29579_/Y (OR2x2_ASAP7_75t_SL)                               80.3  2365.8
+    u_desc/fetch/data[44]$_DFF_P_/D                                             2369.3
+    clock network delay at the capture register                                  611.4
+    slack (VIOLATED)                                                             -753.3
+
+The select register's fan-out tree takes 856 ps, the single select of a
+256-bit stage that D splits into four; a 73 fF wire from the ``desc`` tap
+toward its fetch register takes 556 ps behind one buffer, since the flow
+repairs nothing after the global route; and the capture clock arrives
+124 ps before the launch clock. Of the 40 worst endpoints, 17 are read
+return captures (``xscale`` and ``desc`` fetch, pyramid ``read_q``,
+detector ``word_q``), and the rest lie inside ``u_detect`` (``circle``,
+``window_q``), the group that run 19's routed timing also named. The
+detailed route of C was started after this record and is not part of it.
 
 Open
 ====
 
-* Setup on the global-route wires of C: read the worst paths; the select
-  fan-out and the unbuffered links between chain stages are the first
-  suspects from placement.
+* Setup on the global-route wires: D's sliced selects through the tree
+  and the global route, and a repair of slew and long wires between the
+  global route and the detailed route that does not stall as in runs 17
+  and 18.
 * D through the tree and the global route (its tree was started from D's
   placement at 4 threads).
 * The detailed route of a design with no overflow.
