@@ -268,6 +268,37 @@ foreach name [port_registers] {
 }
 puts "\[flow\] [dict size $port_names] registers on port paths"
 
+# The nearest clock gate above a net, or "" on the free tree. A branch moves
+# only within its own gate's subtree: a fine gate moved onto the free tree
+# would clock its registers while their unit's coarse gate is closed.
+proc clock_domain {net} {
+    set driver [driver_inst $net]
+    while {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} { return [$driver getName] }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set driver [driver_inst [[$driver findITerm A] getNet]]
+    }
+    return ""
+}
+
+proc domain_taps {domain corner} {
+    if {$domain eq ""} {
+        return [tap_arrivals $::clk_root $corner]
+    }
+    set gate [$::block findInst $domain]
+    set root [[$gate findITerm GCLK] getNet]
+    set taps {}
+    set time [clock_arrival [get_pins $domain/GCLK] $corner max]
+    if {$time ne ""} { lappend taps [list $gate $root $time] }
+    foreach tap [tree_taps $root] {
+        lassign $tap driver net
+        set time [clock_arrival [get_pins [$driver getName]/Y] $corner max]
+        if {$time ne ""} { lappend taps [list $driver $net $time] }
+    }
+    return $taps
+}
+
 proc branch_driver {inst} {
     set net    [[$inst findITerm CLK] getNet]
     set driver [driver_inst $net]
@@ -301,7 +332,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         incr count
     }
     set target [expr {$sum / $count}]
-    set taps   [tap_arrivals $clk_root ss]
+    set domains [dict create]
     set added  [dict create]
     set moved  0
     dict for {name times} $branches {
@@ -318,6 +349,11 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         set now    [clock_arrival [get_pins [$input getName]] ss max]
         if {$now eq ""} continue
         set wanted [expr {$now + $error}]
+        set domain [clock_domain [$input getNet]]
+        if {![dict exists $domains $domain]} {
+            dict set domains $domain [domain_taps $domain ss]
+        }
+        set taps [dict get $domains $domain]
 
         # A branch only takes nets of the tree above the branches and not
         # below itself, so that moves neither compound nor close a loop
