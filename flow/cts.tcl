@@ -130,6 +130,29 @@ if {![llength $sram_sinks]} {
 }
 
 # ==============================================================================
+# Clock gates
+# ==============================================================================
+
+# The RTL instantiates ICGx1, whose output slew at SS reaches 100 to 140 ps
+# on the first tree buffer and 290 ps on a macro's clock pin (25 fF). Each
+# gate level then costs 60 to 80 ps, which the tree builder's latency
+# balance adds to every other branch. A macro's own gate drives its pin
+# directly and takes ICGx5, every other gate ICGx3, both in LVT like the tree.
+set sram_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set gate_master      [$db findMaster ICGx3_ASAP7_75t_L]
+set sram_gates [dict create]
+foreach entry $sram_sinks {
+    if {[lindex $entry 1] ne ""} { dict set sram_gates [[lindex $entry 1] getName] 1 }
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx1_} [[$inst getMaster] getName]]} continue
+    $inst swapMaster [expr {[dict exists $sram_gates [$inst getName]] ? $sram_gate_master : $gate_master}]
+    incr resized
+}
+puts "\[flow\] $resized clock gates resized, [dict size $sram_gates] of them at a macro"
+
+# ==============================================================================
 # Clock tree
 # ==============================================================================
 
@@ -256,7 +279,6 @@ estimate_parasitics -placement
 # branch that holds registers on port paths is judged by those registers
 # alone, to 2 ps, since sign-off holds them within 50 ps of the mean.
 set clk_root        [[$block findBTerm clk] getNet]
-set balance_passes  3
 set balance_reach   80.0
 set balance_gain    8.0
 set port_gain       2.0
@@ -299,20 +321,31 @@ proc domain_taps {domain corner} {
     return $taps
 }
 
-proc branch_driver {inst} {
+# A branch is the nearest gate above a register (inner) or the outermost
+# one (outer), else the register's own tree buffer. Outer passes line up
+# whole gated units on the free tree, inner passes the gates inside them.
+proc branch_driver {inst level} {
     set net    [[$inst findITerm CLK] getNet]
     set driver [driver_inst $net]
     set first  $driver
+    set gate   ""
     while {$driver ne ""} {
         set master [[$driver getMaster] getName]
-        if {[regexp {^ICG} $master]} { return $driver }
-        if {![regexp {^BUF} $master]} break
+        if {[regexp {^ICG} $master]} {
+            if {$level eq "inner"} { return $driver }
+            set gate $driver
+            set driver [driver_inst [[$driver findITerm CLK] getNet]]
+            continue
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
         set driver [driver_inst [[$driver findITerm A] getNet]]
     }
-    return $first
+    return [expr {$gate ne "" ? $gate : $first}]
 }
 
-for {set pass 0} {$pass < $balance_passes} {incr pass} {
+set balance_levels {outer inner outer inner}
+for {set pass 0} {$pass < [llength $balance_levels]} {incr pass} {
+    set level [lindex $balance_levels $pass]
     estimate_parasitics -placement
     set branches [dict create]
     set port_times [dict create]
@@ -322,7 +355,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         set time [clock_arrival $pin ss max]
         set inst [db_inst [$pin instance]]
         if {$time eq "" || $inst eq "NULL"} continue
-        set driver [branch_driver $inst]
+        set driver [branch_driver $inst $level]
         if {$driver eq ""} continue
         dict lappend branches [$driver getName] $time
         if {[dict exists $port_names [$inst getName]]} {
@@ -384,8 +417,8 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         dict incr added [$best getName]
         incr moved
     }
-    puts [format "\[flow\] balance pass %d: mean %.1f ps at SS, %d of %d branches moved" \
-        $pass $target $moved [dict size $branches]]
+    puts [format "\[flow\] balance pass %d (%s): mean %.1f ps at SS, %d of %d branches moved" \
+        $pass $level $target $moved [dict size $branches]]
 }
 estimate_parasitics -placement
 report_clock_figures {ss ff}
