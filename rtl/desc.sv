@@ -42,7 +42,8 @@ module desc
   output keypoint_t                    rec_keypoint,
   output logic [5:0]                   rec_orient,
   output logic [511:0]                 rec_descriptor,
-  output logic                         idle
+  output logic                         idle,
+  output logic                         active
 );
 
   localparam int    PHASES        = SHORT_PAIRS / LANES;
@@ -642,6 +643,16 @@ module desc
   assign rec_keypoint   = keypoint;
   assign rec_orient     = orient;
   assign rec_descriptor = descriptor;
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  assign active = (|kq_head_valid) || (state != IDLE) || (claim_count != '0) || (settle_count != '0)
+               || fetch_busy || (|choice_q) || (|kq_pop) || desc_item_valid || !idle || start_fetch
+               || vert_valid || vert_last || step_valid || pick_valid || pick_last || weigh_valid
+               || weigh_last || sum_valid || sum_last || orient_start || (|compare_phase)
+               || record_valid;
 
   // ==========================================================================
   // Checks

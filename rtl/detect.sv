@@ -46,7 +46,8 @@ module detect
   output logic [7:0]            stream_score,
   output logic                  stream_word_end,
   output logic                  stream_row_end,
-  output logic                  idle
+  output logic                  idle,
+  output logic                  active
 );
 
   // --------------------------------------------------------------------------
@@ -491,6 +492,11 @@ module detect
       idle <= all_given && !next_valid && !cur_valid && !word_req_q && !pipe_busy && !fire_delay_q && !fire_wait_q;
     end
   end
+
+  // A row in hand, a read or fire in flight, or tokens in the pipeline
+  assign active = cur_valid || word_req_q || take_q || pipe_busy || fire_delay_q || fire_wait_q
+               || capture_enable_q || (|stage_hit_q) || (|stage_delay_q) || (|stage_wait_q)
+               || (|stage_enable_q);
 
   // --------------------------------------------------------------------------
   // Checks

@@ -28,7 +28,7 @@ module kp_out
 
   output logic         ev_emitted,
   output logic         ev_capped,
-  output logic         busy
+  output logic         active
 );
 
   localparam int SLOTS_USED = 2;
@@ -286,7 +286,7 @@ module kp_out
   assign ev_emitted    = ev_emitted_q;
   assign ev_capped     = ev_capped_q;
 
-  // A record in a slot or a beat on the port keeps the coarse gate open
-  assign busy = (|slot_valid_q) || skid_valid_q || out_valid_q;
+  // A record in a slot or on the port, an offer taken or a pulse to clear
+  assign active = (|slot_valid_q) || skid_valid_q || out_valid_q || ready_q || ev_emitted_q || ev_capped_q;
 
 endmodule

@@ -85,6 +85,10 @@ module mullion_fde
   // Coarse clock gates
   // ==========================================================================
 
+  // --------------------------------------------------------------------------
+  // Frame run
+  // --------------------------------------------------------------------------
+
   // The units that work only on a frame stop while no frame is open. A beat
   // at the pixel port, an open frame or a core reset starts them, and they
   // run on for CLOCK_TAIL cycles after the last of these. The tail lets
@@ -93,7 +97,6 @@ module mullion_fde
   localparam int CLOCK_TAIL = 15;
 
   logic       frame_active;
-  logic       kp_out_busy;
   logic       beat_wake_q;
   logic [3:0] clock_tail_q;
   logic       clock_run_q;
@@ -108,9 +111,115 @@ module mullion_fde
     clock_run_q <= core_rst || frame_active || beat_wake_q || clock_tail_q != 4'd0;
   end
 
+  // The detector, suppression, cross-layer and output units see the frame
+  // run only up to OPEN_WINDOW cycles after frame_start, which covers
+  // frame_open and the settle counts behind it. Inside the frame each one
+  // follows its own work below. A beat taken in a frame does not wake them.
+  localparam int OPEN_WINDOW = 15;
+
+  logic       frame_start;
+  logic [3:0] opening_q;
+  logic       unit_run_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      opening_q <= '0;
+    end else if (frame_start) begin
+      opening_q <= 4'(OPEN_WINDOW);
+    end else if (opening_q != 4'd0) begin
+      opening_q <= opening_q - 4'd1;
+    end
+    unit_run_q <= core_rst || frame_start || opening_q != 4'd0
+               || (!frame_active && (beat_wake_q || clock_tail_q != 4'd0));
+  end
+
+  // --------------------------------------------------------------------------
+  // Unit activity
+  // --------------------------------------------------------------------------
+
+  // Each enable flop is set by the unit's reset copy, by a run flop, by the
+  // unit's own activity and for UNIT_TAIL edges after it, and by a wake term
+  // that is known one edge before the unit's inputs move. The tail covers
+  // the flops that follow an active one by up to four stages, so that a
+  // stopped unit holds exactly the state that a running one would.
+  localparam int UNIT_TAIL = 4;
+
+  localparam int SCHED  = 0;
+  localparam int DETECT = 1;
+  localparam int NMS    = 2;
+  localparam int XSCALE = 3;
+  localparam int DESC   = 4;
+  localparam int KP_OUT = 5;
+  localparam int UNITS  = 6;
+
+  logic             sched_active;
+  logic             det_active;
+  logic             nms_active;
+  logic             xs_active;
+  logic             desc_active;
+  logic             kp_out_active;
+  logic             cand_push;
+  logic             kp_push;
+  logic             c0_wr_gnt;
+  logic             pyr_wr_gnt;
+
+  logic [UNITS-1:0] unit_rst;
+  logic [UNITS-1:0] unit_busy;
+  logic [UNITS-1:0] unit_kick;
+  logic [UNITS-1:0] unit_wake;
+  logic [UNITS-1:0] unit_enable;
+  logic [UNITS-1:0] unit_enable_q;
+
+  assign unit_rst = {rst_kp_out, rst_desc, rst_xscale, rst_nms, rst_detect, rst_sched};
+
+  assign unit_busy[SCHED]  = sched_active;
+  assign unit_busy[DETECT] = det_active;
+  assign unit_busy[NMS]    = nms_active;
+  assign unit_busy[XSCALE] = xs_active;
+  assign unit_busy[DESC]   = desc_active;
+  assign unit_busy[KP_OUT] = kp_out_active;
+
+  // A write grant moves the write progress at the next edge, and the
+  // scheduler needs that edge and two more to see a row become ready, so the
+  // grant also starts its tail.
+  assign unit_kick = {5'b0, c0_wr_gnt || pyr_wr_gnt};
+
+  // A unit fed by another one runs at each edge of its source and the one
+  // after. The candidate and keypoint pushes fill a queue head at the next
+  // edge, after which the head keeps its consumer active.
+  assign unit_wake[SCHED]  = 1'b0;
+  assign unit_wake[DETECT] = unit_enable[SCHED] || unit_enable_q[SCHED];
+  assign unit_wake[NMS]    = unit_enable[DETECT] || unit_enable_q[DETECT];
+  assign unit_wake[XSCALE] = cand_push;
+  assign unit_wake[DESC]   = kp_push;
+  assign unit_wake[KP_OUT] = unit_enable[DESC] || unit_enable_q[DESC];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_enable
+    logic [2:0] tail_q;
+
+    always_ff @(posedge clk) begin
+      if (unit_rst[unit] || unit_busy[unit] || unit_kick[unit]) begin
+        tail_q <= 3'(UNIT_TAIL);
+      end else if (tail_q != 3'd0) begin
+        tail_q <= tail_q - 3'd1;
+      end
+    end
+
+    assign unit_enable[unit] = unit_rst[unit] || unit_run_q || unit_busy[unit] || unit_kick[unit]
+                            || unit_wake[unit] || tail_q != 3'd0;
+
+    always_ff @(posedge clk) begin
+      unit_enable_q[unit] <= unit_enable[unit];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Enable flops
+  // --------------------------------------------------------------------------
+
   // One enable flop a gate, set from the unit's own reset copy. frame_open
-  // reaches the units five edges after the TUSER beat is taken, and these
-  // two stages open the gates at least two edges before that.
+  // reaches the units five edges after the TUSER beat is taken, and the run
+  // flop and these flops open the gates at least two edges before that.
   logic linebuf_clk_en_q;
   logic pyramid_clk_en_q;
   logic sched_clk_en_q;
@@ -123,13 +232,14 @@ module mullion_fde
   always_ff @(posedge clk) begin
     linebuf_clk_en_q <= rst_linebuf || clock_run_q;
     pyramid_clk_en_q <= rst_pyramid || clock_run_q;
-    sched_clk_en_q   <= rst_sched   || clock_run_q;
-    detect_clk_en_q  <= rst_detect  || clock_run_q;
-    nms_clk_en_q     <= rst_nms     || clock_run_q;
-    xscale_clk_en_q  <= rst_xscale  || clock_run_q;
-    desc_clk_en_q    <= rst_desc    || clock_run_q;
-    kp_out_clk_en_q  <= rst_kp_out  || clock_run_q || kp_out_busy;
   end
+
+  assign sched_clk_en_q  = unit_enable_q[SCHED];
+  assign detect_clk_en_q = unit_enable_q[DETECT];
+  assign nms_clk_en_q    = unit_enable_q[NMS];
+  assign xscale_clk_en_q = unit_enable_q[XSCALE];
+  assign desc_clk_en_q   = unit_enable_q[DESC];
+  assign kp_out_clk_en_q = unit_enable_q[KP_OUT];
 
   logic linebuf_clk;
   logic pyramid_clk;
@@ -213,7 +323,6 @@ module mullion_fde
   logic        report_snapshot_valid;
   logic        may_open;
   config_t     pending;
-  logic        frame_start;
   logic        frame_open;
   config_t     applied;
   dims_t       dims;
@@ -248,7 +357,6 @@ module mullion_fde
   slot_t             c0_wr_slot;
   word_t             c0_wr_word;
   word_data_t        c0_wr_data;
-  logic              c0_wr_gnt;
 
   logic              pyr_wr_req;
   layer_t            pyr_wr_layer;
@@ -256,7 +364,6 @@ module mullion_fde
   slot_t             pyr_wr_slot;
   word_t             pyr_wr_word;
   word_data_t        pyr_wr_data;
-  logic              pyr_wr_gnt;
   logic              pyr_rd_req;
   layer_t            pyr_rd_layer;
   slot_t             pyr_rd_slot;
@@ -632,7 +739,8 @@ module mullion_fde
     .next_closes      (next_closes),
     .next_take        (next_take),
     .pending_row      (pending_row),
-    .all_given        (all_given)
+    .all_given        (all_given),
+    .active           (sched_active)
   );
 
   detect u_detect (
@@ -673,7 +781,8 @@ module mullion_fde
     .stream_score     (stream_score),
     .stream_word_end  (stream_word_end),
     .stream_row_end   (stream_row_end),
-    .idle             (det_idle)
+    .idle             (det_idle),
+    .active           (det_active)
   );
 
   nms u_nms (
@@ -717,7 +826,9 @@ module mullion_fde
     .drop_cq          (drop_cq),
     .ev_candidate     (ev_candidate),
     .ev_cand_overflow (ev_cand_overflow),
-    .det_done         (det_done)
+    .det_done         (det_done),
+    .cand_push        (cand_push),
+    .active           (nms_active)
   );
 
   // ==========================================================================
@@ -753,7 +864,9 @@ module mullion_fde
     .drop_kq               (drop_kq),
     .ev_cand_adjacent_drop (ev_cand_adjacent_drop),
     .ev_kq_overflow        (ev_kq_overflow),
-    .idle                  (xs_idle)
+    .idle                  (xs_idle),
+    .kp_push               (kp_push),
+    .active                (xs_active)
   );
 
   desc #(
@@ -787,7 +900,8 @@ module mullion_fde
     .rec_keypoint    (rec_keypoint),
     .rec_orient      (rec_orient),
     .rec_descriptor  (rec_descriptor),
-    .idle            (desc_idle)
+    .idle            (desc_idle),
+    .active          (desc_active)
   );
 
   // ==========================================================================
@@ -813,16 +927,32 @@ module mullion_fde
     .m_axis_tlast   (m_axis_tlast),
     .ev_emitted     (ev_emitted),
     .ev_capped      (ev_capped),
-    .busy           (kp_out_busy)
+    .active         (kp_out_active)
   );
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
+  // Values that a stopped unit follows, one edge late
+  row_t  [LAYERS-1:0] wr_row_last_q;
+  word_t [LAYERS-1:0] wr_word_last_q;
+  row_t  [LAYERS-1:0] pending_row_last_q;
+  logic               all_given_last_q;
+  logic               det_idle_last_q;
+
+  always_ff @(posedge clk) begin
+    wr_row_last_q      <= wr_row;
+    wr_word_last_q     <= wr_word;
+    pending_row_last_q <= pending_row;
+    all_given_last_q   <= all_given;
+    det_idle_last_q    <= det_idle;
+  end
+
   // These run on the free clock. An edge at which a unit's enable flop was
   // low never reaches the unit, so nothing may be waiting for it then and
-  // none of its outputs may be active.
+  // none of its outputs may be active. A value that it registers on every
+  // edge must not move either.
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       if (!linebuf_clk_en_q) begin
@@ -841,18 +971,19 @@ module mullion_fde
       end
 
       if (!sched_clk_en_q) begin
-        assert (!frame_open && !next_take);
+        assert (!frame_open && !next_take && wr_row == wr_row_last_q && wr_word == wr_word_last_q);
         assert (!next_valid);
       end
 
       if (!detect_clk_en_q) begin
-        assert (!frame_open && !next_valid && !det_rd_gnt && !det_rd_valid && !word_ack);
+        assert (!frame_open && !next_valid && !det_rd_gnt && !det_rd_valid && !word_ack
+                && pending_row == pending_row_last_q && all_given == all_given_last_q);
         assert (!det_rd_req && !word_req && !stream_valid);
       end
 
       if (!nms_clk_en_q) begin
         assert (!frame_open && !word_req && !stream_valid && !score_wr_gnt && !score_rd_gnt
-                && !score_rd_valid && cq_pop == '0 && drop_cq == '0);
+                && !score_rd_valid && cq_pop == '0 && drop_cq == '0 && det_idle == det_idle_last_q);
         assert (!score_wr_req && !score_rd_req && cq_head_valid == '0 && !ev_candidate
                 && !ev_cand_overflow);
       end

@@ -54,7 +54,9 @@ module nms
   input  logic  [LAYERS-1:0]    drop_cq,
   output logic                  ev_candidate,
   output logic                  ev_cand_overflow,
-  output logic                  det_done
+  output logic                  det_done,
+  output logic                  cand_push,
+  output logic                  active
 );
 
   localparam int   C2          = 4;
@@ -584,6 +586,18 @@ module nms
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+
+  // The last two terms are the edges at which det_done is armed or raised
+  assign cand_push = i3_found;
+  assign active    = hs_state_q != HS_IDLE || outstanding_q != '0 || word_ack_q || score_rd_req
+                  || score_wr_req || tag1_valid_q || tag2_valid_q || tag3_valid_q
+                  || (|buffer_enable_q) || pipe_busy || copy_wait_q || write_start_q || copy_enable_q
+                  || (|cq_head_valid) || ev_candidate || ev_cand_overflow
+                  || (armed_q && drained && !det_done) || (!det_idle && !armed_q);
 
   // --------------------------------------------------------------------------
   // Checks

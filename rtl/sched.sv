@@ -28,7 +28,8 @@ module sched
   input  logic                  next_take,
 
   output row_t  [LAYERS-1:0]    pending_row,
-  output logic                  all_given
+  output logic                  all_given,
+  output logic                  active
 );
 
   // First scored row, and first row r whose pass also tests row r - 1
@@ -206,6 +207,14 @@ module sched
   end
 
   assign all_given = all_given_q;
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+
+  // A row on offer, a ready layer or the settle count. The counters and the
+  // registered write progress settle within two edges of the last of these.
+  assign active = next_valid || (|ready_q) || (settle_q != '0);
 
   // --------------------------------------------------------------------------
   // Checks

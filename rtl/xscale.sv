@@ -41,7 +41,9 @@ module xscale
 
   output logic                         ev_cand_adjacent_drop,
   output logic                         ev_kq_overflow,
-  output logic                         idle
+  output logic                         idle,
+  output logic                         kp_push,
+  output logic                         active
 );
 
   localparam int WINDOW      = 9;
@@ -599,6 +601,16 @@ module xscale
       idle           <= (state == IDLE) && !take && !fetch_busy && (claim_count == '0) && (&empty);
     end
   end
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  assign kp_push = push;
+  assign active  = (|cq_head_valid) || (|kq_head_valid) || (state != IDLE) || (claim_count != '0)
+                || fetch_busy || (|cq_pop) || xs_item_valid || ev_cand_adjacent_drop || ev_kq_overflow
+                || !idle || map_second || start_fetch || issuing || (|scored) || (|scored_last)
+                || divide_start;
 
   // ==========================================================================
   // Checks
