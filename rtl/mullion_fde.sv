@@ -111,10 +111,10 @@ module mullion_fde
     clock_run_q <= core_rst || frame_active || beat_wake_q || clock_tail_q != 4'd0;
   end
 
-  // The detector, suppression, cross-layer and output units see the frame
-  // run only up to OPEN_WINDOW cycles after frame_start, which covers
-  // frame_open and the settle counts behind it. Inside the frame each one
-  // follows its own work below. A beat taken in a frame does not wake them.
+  // Every unit but linebuf sees the frame run only up to OPEN_WINDOW cycles
+  // after frame_start, which covers frame_open and the settle counts behind
+  // it. Inside the frame each one follows its own work below. A beat taken
+  // in a frame does not wake them.
   localparam int OPEN_WINDOW = 15;
 
   logic       frame_start;
@@ -144,14 +144,16 @@ module mullion_fde
   // stopped unit holds exactly the state that a running one would.
   localparam int UNIT_TAIL = 4;
 
-  localparam int SCHED  = 0;
-  localparam int DETECT = 1;
-  localparam int NMS    = 2;
-  localparam int XSCALE = 3;
-  localparam int DESC   = 4;
-  localparam int KP_OUT = 5;
-  localparam int UNITS  = 6;
+  localparam int SCHED   = 0;
+  localparam int DETECT  = 1;
+  localparam int NMS     = 2;
+  localparam int XSCALE  = 3;
+  localparam int DESC    = 4;
+  localparam int KP_OUT  = 5;
+  localparam int PYRAMID = 6;
+  localparam int UNITS   = 7;
 
+  logic             pyr_active;
   logic             sched_active;
   logic             det_active;
   logic             nms_active;
@@ -170,29 +172,31 @@ module mullion_fde
   logic [UNITS-1:0] unit_enable;
   logic [UNITS-1:0] unit_enable_q;
 
-  assign unit_rst = {rst_kp_out, rst_desc, rst_xscale, rst_nms, rst_detect, rst_sched};
+  assign unit_rst = {rst_pyramid, rst_kp_out, rst_desc, rst_xscale, rst_nms, rst_detect, rst_sched};
 
-  assign unit_busy[SCHED]  = sched_active;
-  assign unit_busy[DETECT] = det_active;
-  assign unit_busy[NMS]    = nms_active;
-  assign unit_busy[XSCALE] = xs_active;
-  assign unit_busy[DESC]   = desc_active;
-  assign unit_busy[KP_OUT] = kp_out_active;
+  assign unit_busy[SCHED]   = sched_active;
+  assign unit_busy[DETECT]  = det_active;
+  assign unit_busy[NMS]     = nms_active;
+  assign unit_busy[XSCALE]  = xs_active;
+  assign unit_busy[DESC]    = desc_active;
+  assign unit_busy[KP_OUT]  = kp_out_active;
+  assign unit_busy[PYRAMID] = pyr_active;
 
-  // A write grant moves the write progress at the next edge, and the
-  // scheduler needs that edge and two more to see a row become ready, so the
-  // grant also starts its tail.
-  assign unit_kick = {5'b0, c0_wr_gnt || pyr_wr_gnt};
+  // A write grant moves the write progress at the next edge. The scheduler
+  // and the pyramid register it there and need two more edges to see a row
+  // become ready, so the grant also starts their tails.
+  assign unit_kick = {c0_wr_gnt || pyr_wr_gnt, 5'b0, c0_wr_gnt || pyr_wr_gnt};
 
   // A unit fed by another one runs at each edge of its source and the one
   // after. The candidate and keypoint pushes fill a queue head at the next
   // edge, after which the head keeps its consumer active.
-  assign unit_wake[SCHED]  = 1'b0;
-  assign unit_wake[DETECT] = unit_enable[SCHED] || unit_enable_q[SCHED];
-  assign unit_wake[NMS]    = unit_enable[DETECT] || unit_enable_q[DETECT];
-  assign unit_wake[XSCALE] = cand_push;
-  assign unit_wake[DESC]   = kp_push;
-  assign unit_wake[KP_OUT] = unit_enable[DESC] || unit_enable_q[DESC];
+  assign unit_wake[SCHED]   = 1'b0;
+  assign unit_wake[DETECT]  = unit_enable[SCHED] || unit_enable_q[SCHED];
+  assign unit_wake[NMS]     = unit_enable[DETECT] || unit_enable_q[DETECT];
+  assign unit_wake[XSCALE]  = cand_push;
+  assign unit_wake[DESC]    = kp_push;
+  assign unit_wake[KP_OUT]  = unit_enable[DESC] || unit_enable_q[DESC];
+  assign unit_wake[PYRAMID] = 1'b0;
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_enable
     logic [2:0] tail_q;
@@ -231,15 +235,15 @@ module mullion_fde
 
   always_ff @(posedge clk) begin
     linebuf_clk_en_q <= rst_linebuf || clock_run_q;
-    pyramid_clk_en_q <= rst_pyramid || clock_run_q;
   end
 
-  assign sched_clk_en_q  = unit_enable_q[SCHED];
-  assign detect_clk_en_q = unit_enable_q[DETECT];
-  assign nms_clk_en_q    = unit_enable_q[NMS];
-  assign xscale_clk_en_q = unit_enable_q[XSCALE];
-  assign desc_clk_en_q   = unit_enable_q[DESC];
-  assign kp_out_clk_en_q = unit_enable_q[KP_OUT];
+  assign pyramid_clk_en_q = unit_enable_q[PYRAMID];
+  assign sched_clk_en_q   = unit_enable_q[SCHED];
+  assign detect_clk_en_q  = unit_enable_q[DETECT];
+  assign nms_clk_en_q     = unit_enable_q[NMS];
+  assign xscale_clk_en_q  = unit_enable_q[XSCALE];
+  assign desc_clk_en_q    = unit_enable_q[DESC];
+  assign kp_out_clk_en_q  = unit_enable_q[KP_OUT];
 
   logic linebuf_clk;
   logic pyramid_clk;
@@ -619,7 +623,8 @@ module mullion_fde
     .pyr_wr_data  (pyr_wr_data),
     .pyr_wr_gnt   (pyr_wr_gnt),
     .pyr_need_row (pyr_need_row),
-    .pyr_done     (pyr_done)
+    .pyr_done     (pyr_done),
+    .active       (pyr_active)
   );
 
   // ==========================================================================
@@ -966,7 +971,7 @@ module mullion_fde
       end
 
       if (!pyramid_clk_en_q) begin
-        assert (!frame_open && !pyr_wr_gnt && !pyr_rd_gnt && !pyr_rd_valid);
+        assert (!frame_open && !pyr_wr_gnt && !pyr_rd_gnt && !pyr_rd_valid && wr_row == wr_row_last_q);
         assert (!pyr_wr_req && !pyr_rd_req);
       end
 

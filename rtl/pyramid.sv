@@ -35,7 +35,8 @@ module pyramid
   input  logic                pyr_wr_gnt,
 
   output row_t  [3:0]         pyr_need_row,
-  output logic                pyr_done
+  output logic                pyr_done,
+  output logic                active
 );
 
   localparam int TARGETS     = 5;
@@ -725,6 +726,14 @@ module pyramid
       pyr_wr_word  <= compute_word_q;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Activity
+  // --------------------------------------------------------------------------
+
+  // A row in service, its settle time or a target on the way to a pick.
+  // Everything else is constant while the engine selects with nothing ready.
+  assign active = state_q != SELECT || settle_q != 3'd0 || (|ready_q) || (|waiting_q) || (|pick_q);
 
   // --------------------------------------------------------------------------
   // Checks
