@@ -59,8 +59,11 @@ C5     medium    a second, committed bank is the only one sent       run ``reset
 A1     high      coarse gates woken by TVALID whether or not TREADY  runs ``throughput`` and ``malformed``;
                  is high, a 15-cycle tail after the frame, and two   the ``idle_gap`` run with a gap
                  enable stages ahead of the frame-open pulse         before the TUSER beat is not written
-A2     medium    none yet: the coarse enables follow the frame, so   ``make power_check`` (open)
-                 the camera ratio stays near run 19's 41.7%
+A2     medium    in a frame every coarse enable but that of          every bench run (closed-gate
+                 ``linebuf`` follows its unit's work, with a wake    assertions, records, ``throughput``
+                 one edge ahead and a four-edge tail (section 6.1    and ``row_period`` figures); enable
+                 of the specification)                               shares of ``power_camera``;
+                                                                     ``make power_check`` (not run)
 A3     medium    none yet: the SRAM gates hang on the free early     SRAM offset report after the tree
                  branch; balancing must stay inside each coarse      (open)
                  subtree

@@ -617,22 +617,67 @@ The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock
 through a coarse gate at the top of their subtree, ahead of their fine gates.
 Its enable is a flop on the free clock, set while the unit's reset copy is
-asserted, and otherwise from a shared run flop that is set while the core is
-in reset, while a frame is open or closing, while TVALID is high at the pixel
-port (whether or not TREADY is), and for 15 cycles after the last of these.
-The tail lets the units' event and drop pulses clear, and covers a TUSER beat
-that ``pix_in`` held through a drain and takes a few cycles after the close.
-For ``kp_out`` the enable is also set while a record waits in its FIFO or on
-its port. A frame that opens at once after an idle period opens before the
-gates do, but the units act only on ``frame_open``, which rises four edges
-after ``frame_start``. The run flop and the enable flops follow
-``frame_start`` one edge apart, so every gate passes at least two edges
-before a unit samples ``frame_open``. With no frame, the whole subtree of
-those units stops, and only ``pix_in``, ``frame_ctrl``, the ``clk`` side of
-``regs``, the reset synchronizers and copies, and the coarse enables run on
-the free clock. Assertions at the top level, on the free clock, check for
-each gated unit that no request, strobe or data valid reaches it on an edge
-that its gate holds back, and that its outputs are idle then.
+asserted. It is also set from a run flop that is set while the core is in
+reset, while TVALID is high at the pixel port (whether or not TREADY is), and
+for 15 cycles after the last of these. The tail lets the units' event and
+drop pulses clear, and covers a TUSER beat that ``pix_in`` held through a
+drain and takes a few cycles after the close. A frame that opens at once
+after an idle period opens before the gates do, but the units act only on
+``frame_open``, which rises four edges after ``frame_start``. The run flop
+follows ``frame_start`` one edge later and the enable flops one edge after
+that, so every gate passes at least two edges before a unit samples
+``frame_open``. With no frame, the whole subtree of those units stops, and
+only ``pix_in``, ``frame_ctrl``, the ``clk`` side of ``regs``, the reset
+synchronizers and copies, and the coarse enables run on the free clock.
+
+Inside a frame, ``linebuf`` keeps the run flop, which an open frame also
+sets. The row guard's time base, the word stamps and the age of every item
+advance on every edge there, and its bank pipelines serve all readers, so it
+has not been split from the frame. The other seven units see the run flop
+only for 15 cycles after ``frame_start``, which covers ``frame_open`` and the
+settle counts behind it, and a beat taken inside a frame does not wake them.
+Their enables then follow their own work, as the table below gives. A unit
+is active while any of the listed registers holds work, and its wake term is
+known one edge before the inputs that it covers move.
+
+==========  ===============================================  ==========================================
+Unit        Active                                           Wake
+==========  ===============================================  ==========================================
+pyramid     row in service or settling, target ready,        write grant of c0 or of the pyramid
+            waiting or picked
+sched       row on offer, ready layer, settle count          write grant of c0 or of the pyramid
+detect      row in hand, read, fire or token in flight       every open edge of ``sched`` and the next
+nms         word in hand, score read or write, beat in the   every open edge of ``detect`` and the next
+            pipeline, queued candidate, event pulse,
+            ``det_done`` about to be armed or raised
+xscale      candidate or keypoint queued, test in service    candidate push
+desc        keypoint head, descriptor in service, settle     keypoint push
+            count, record offered
+kp_out      record offered, stored or on the port, event     every open edge of ``desc`` and the next
+            pulse
+==========  ===============================================  ==========================================
+
+Each enable stays set for four edges after its unit goes quiet, so that the
+registers that follow an active one by up to four stages (data behind a valid,
+enable flops of the fine gates, the registered write progress and pending
+rows) settle as they would on a free clock. A stopped unit therefore holds
+exactly the state that a running one would, and the records and cycle counts
+equal those of an engine without these gates. The wake terms lead as follows.
+A write grant moves the write progress at the next edge, and the pyramid and
+the scheduler then need that edge and two more before a row shows as ready, so
+the grant also starts their tails. A push fills a queue head at the next edge,
+after which the head keeps its consumer active. The outputs of ``sched``,
+``detect`` and ``desc`` move only at their own open edges, and their consumers
+open for each of those edges and the next. None of the seven units holds a
+counter that advances with time alone. The time left of every item comes from
+the row guard, and the claim and settle counts of ``xscale`` and ``desc``
+count only while their unit is active.
+
+Assertions at the top level, on the free clock, check for each gated unit
+that no request, strobe or data valid reaches it on an edge that its gate
+holds back, that the values it registers on every edge (write progress,
+pending rows, ``all_given``, ``det_idle``) do not move then, and that its
+outputs are idle.
 
 Each SRAM's clock passes a gate of its own, whose enable is the bank's
 registered chip enable, so that the macro is clocked only on the edge at which
@@ -785,6 +830,33 @@ Idle power is the free clock branches, the ungated flops and leakage, so the
 free part of the tree must stay near 10% of full-load power. At one camera's
 rate the engine works about a quarter of the time, which gives about
 10% + 0.25 x 90%, or 33% of full load.
+
+In run 19 the camera ratio came to 41.7%, because every coarse gate stayed
+open through an open frame. The table below gives the share of cycles in
+which each coarse enable is high inside the power windows of the bench's
+``power_camera`` run (81,887 cycles, c0 rows 4 to 11 at one beat in 32
+cycles) and ``power_full`` run (16,494 cycles), before and after the
+enables of section 6.1 follow their units' work. The shares come from an RTL
+simulation with a counter bound to the enable flops. They are a proxy for
+the clock power of each subtree, and no power run has measured the new RTL
+yet.
+
+==========  ==============  =============  ============  ===========
+Unit        Camera before   Camera after   Full before   Full after
+==========  ==============  =============  ============  ===========
+linebuf     100%            100%           100%          100%
+pyramid     100%            5.8%           100%          32.1%
+sched       100%            4.7%           100%          100%
+detect      100%            12.0%          100%          100%
+nms         100%            12.5%          100%          100%
+xscale      100%            0%             100%          100%
+desc        100%            0%             100%          99.0%
+kp_out      100%            0%             100%          99.0%
+==========  ==============  =============  ============  ===========
+
+No keypoint exists yet in the camera window, so ``xscale``, ``desc`` and
+``kp_out`` stay stopped there. The detector path opens for each row handed
+to it and for a few edges after each word written.
 
 The detector's column shift register (1,792 flops) is clocked on every scored
 column, where the held word that it replaces was loaded once per 32 columns.
