@@ -212,8 +212,9 @@ module sched
   // Activity
   // --------------------------------------------------------------------------
 
-  // A row on offer, a ready layer or the settle count. The counters and the
-  // registered write progress settle within two edges of the last of these.
+  // A row on offer, a ready layer or the settle count. The row counters and
+  // flags settle within two edges of the last of these. A write grant wakes
+  // the unit from the top, since the write progress moves without it.
   assign active = next_valid || (|ready_q) || (settle_q != '0);
 
   // --------------------------------------------------------------------------
