@@ -409,6 +409,39 @@ def malformed_case(seed):
     return case
 
 
+# ==============================================================================
+# Idle gaps
+# ==============================================================================
+
+def idle_gap_case(seed):
+    case = Case("idle_gap", "smallest frames for idle gaps, and a cut frame "
+                "whose successor's TUSER beat is held")
+    width, height = 64, 32
+    row = width // model.BEAT_PIXELS
+    thresholds = thresholds_of(20)
+
+    # Dark background, so that the zero fill of the cut frame adds no
+    # corners of its own
+    def scene(number):
+        base = background(width, height, seed + number, level=14.0,
+                          swing=4.0, noise=3)
+        blobs = place(base, thresholds, [(1, 1, None), (0, 2, None)],
+                      seed + number, polarity=(1.0,))
+        image = render(base, blobs)
+        return image, model.beats_from_image(image)
+
+    image, beats = scene(0)
+    case.add_frame(image, thresholds, beats=beats)
+
+    # Cut three beats into row 28 by the TUSER beat of the next frame
+    image, beats = scene(1)
+    case.add_frame(image, thresholds, beats=beats[:28 * row + 3])
+
+    image, beats = scene(2)
+    case.add_frame(image, thresholds, beats=beats)
+    return case
+
+
 CASES = {
     "sizes":        (sizes_case, 101),
     "wide":         (wide_case, 201),
@@ -420,6 +453,7 @@ CASES = {
     "power_camera": (power_camera_case, 701),
     "row_period":   (row_period_case, 801),
     "row_period_narrow": (row_period_narrow_case, 801),
+    "idle_gap":     (idle_gap_case, 901),
 }
 
 
