@@ -72,7 +72,7 @@
       "+test=order",
       "+test=resets",
       "+test=malformed",
-      "+test=cap",
+      "+test=cap +then=idle_gap",
       "+test=dense +seed=2",
       "+test=row_period",
       "+test=power_full",

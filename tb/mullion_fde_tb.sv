@@ -14,7 +14,7 @@ module mullion_fde_tb;
   localparam int RECORD_DEPTH = 4096;
   localparam int FRAME_DEPTH  = 64;
   localparam int META_DEPTH   = 3 + 9 * FRAME_DEPTH;
-  localparam int INSTANCES    = 16;
+  localparam int INSTANCES    = 24;
 
   // Low edges by which each domain's outputs hold their reset values
   localparam int CORE_RESET_EDGES = 8;
@@ -1131,10 +1131,18 @@ module mullion_fde_tb;
     end
   endfunction
 
+  // A test that follows another loads its own case, so the earlier instances are judged first
+  int checked = 0;
+
+  task automatic check_instances();
+    for (int i = checked; i < instances; i++) check_instance(i);
+    checked = instances;
+  endtask
+
   task automatic finish_checks();
     drain_port();
     if (beat_index != 0) fail($sformatf("record left open after beat %0d", beat_index));
-    for (int i = 0; i < instances; i++) check_instance(i);
+    check_instances();
     $display("records taken %0d, beats %0d, cycles %0d", beats_out / 5, beats_out, cycle);
     $display("longest pixel hold %0d cycles, up to cycle %0d, at beat %0d of frame %0d; %0d cycles from row 24 on",
              hold_max, hold_cycle, hold_beat, hold_frame, steady_max);
@@ -1772,13 +1780,102 @@ module mullion_fde_tb;
     $display("FIGURE idle_to_ns %0d", longint'($realtime));
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
-    if (random_state == 0) random_state = 32'h1;
+  // --------------------------------------------------------------------------
+  // Idle gaps
+  // --------------------------------------------------------------------------
 
-    case (test_name)
+  // Cycles from the first ready cycle of the idle port to the TUSER beat. A frame closes 15
+  // cycles before its coarse clock gates do, so the short gaps reach the engine with the gates
+  // still running and the long one with all of them stopped.
+  localparam int IDLE_GAPS            = 10;
+  localparam int IDLE_GAP [IDLE_GAPS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 200};
+  localparam int HELD_LOW_CYCLES      = 100;
+
+  // Wait for the next ready cycle of the port, then for gap more with TVALID low
+  task automatic wait_idle_gap(int gap, bit after_frame);
+    @(negedge clk);
+    if (after_frame) while (s_axis_tready) @(negedge clk);
+    while (!s_axis_tready) @(negedge clk);
+    repeat (gap) @(negedge clk);
+    if (!s_axis_tready) fail($sformatf("s_axis_tready low after an idle gap of %0d cycles", gap));
+  endtask
+
+  // The TUSER beat is offered in a ready cycle, so it must be taken at the next edge
+  task automatic drive_after_gap(int i, int gap, bit after_frame);
+    int     f;
+    longint offered;
+
+    f = inst_case[i];
+    wait (config_done > i);
+    wait_idle_gap(gap, after_frame);
+    s_words = frame_width[f] / 4;
+    offered = cycle;
+    offer_beat(i, 0, stream[frame_begin[f]], 0);
+    if (cycle != offered + 1)
+      fail($sformatf("TUSER beat after an idle gap of %0d cycles taken %0d cycles after it was offered", gap,
+                     cycle - offered));
+    $display("frame %0d: TUSER beat after an idle gap of %0d cycles, taken at cycle %0d", inst_number[i], gap,
+             cycle);
+    for (int b = frame_begin[f] + 1; b < frame_end[f]; b++)
+      offer_beat(i, b - frame_begin[f], stream[b], b == frame_end[f] - 1);
+    idle_port();
+  endtask
+
+  // The TUSER beat of instance i + 1 cuts instance i, which the case ends early, and is held
+  // while i is completed and drains. TVALID stays low through the close of i and the open of
+  // i + 1, and for HELD_LOW_CYCLES cycles after the port is ready again.
+  task automatic drive_held(int i);
+    int     f;
+    longint taken;
+
+    drive_after_gap(i, 0, 1);
+    f = inst_case[i + 1];
+    wait (config_done > i + 1);
+    offer_beat(i + 1, 0, stream[frame_begin[f]], 0);
+    taken = cycle;
+    idle_port();
+    wait_idle_gap(HELD_LOW_CYCLES, 1);
+    $display("frame %0d: held TUSER beat taken at cycle %0d, port ready again %0d cycles later", inst_number[i + 1],
+             taken, cycle - HELD_LOW_CYCLES - taken);
+
+    s_words = frame_width[f] / 4;
+    for (int b = frame_begin[f] + 1; b < frame_end[f]; b++)
+      offer_beat(i + 1, b - frame_begin[f], stream[b], b == frame_end[f] - 1);
+    idle_port();
+  endtask
+
+  // Caps of none and 1 alternate, so a frame that keeps the previous frame's cap count emits
+  // too many records or too few. The idle-gap frames are case frame 0. Case frame 1 is cut by
+  // the TUSER beat of case frame 2, which has a cap of 1, and frame 0 follows after the long
+  // gap. May follow another test in the same run, so instances count from first.
+  task automatic test_idle_gap();
+    int first;
+    int held;
+
+    load_case("idle_gap");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    first      = instances;
+    for (int g = 0; g < IDLE_GAPS; g++) void'(add_instance(0, (g % 2 == 0) ? MODE_EXACT : MODE_CAP, 1));
+    void'(add_instance(1, MODE_EXACT, 1));
+    held = add_instance(2, MODE_CAP, 1);
+    void'(add_instance(0, MODE_EXACT, 1));
+    for (int i = first; i < instances; i++)
+      if (inst_mode[i] == MODE_CAP) inst_cap_set[i] = 1;
+
+    fork
+      begin
+        for (int g = 0; g < IDLE_GAPS; g++) drive_after_gap(first + g, IDLE_GAP[g], g > 0);
+        drive_held(held - 1);
+        drive_after_gap(held + 1, IDLE_GAP[IDLE_GAPS - 1], 1);
+      end
+      registers_range(first, instances - 1);
+    join
+  endtask
+
+  // One test, or two in sequence when +then names the second
+  task automatic run_test(string name);
+    case (name)
       "sizes":        test_sizes();
       "throughput":   test_throughput();
       "stalls":       test_stalls();
@@ -1797,8 +1894,25 @@ module mullion_fde_tb;
       "power_full":   test_power("power_full", GAP_NONE);
       "power_camera": test_power("power_camera", GAP_CAMERA);
       "power_idle":   test_power_idle();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "idle_gap":     test_idle_gap();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string then_name;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      drain_port();
+      check_instances();
+      run_test(then_name);
+    end
     finish_checks();
   end
 
