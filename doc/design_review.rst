@@ -56,9 +56,9 @@ C3     high      the guard covers untested candidates too            run ``stall
 C4     medium    pixel port closed after a core reset until the      run ``reset_core``
                  committed set has arrived
 C5     medium    a second, committed bank is the only one sent       run ``reset_core``
-A1     high      coarse gates woken by TVALID whether or not TREADY  runs ``throughput`` and ``malformed``;
-                 is high, a 15-cycle tail after the frame, and two   the ``idle_gap`` run with a gap
-                 enable stages ahead of the frame-open pulse         before the TUSER beat is not written
+A1     high      coarse gates woken by TVALID whether or not TREADY  runs ``throughput``, ``malformed`` and
+                 is high, a 15-cycle tail after the frame, and two   ``idle_gap`` (idle gaps of 0 to 8 and
+                 enable stages ahead of the frame-open pulse         200 cycles, a held TUSER beat, caps of 1)
 A2     medium    none yet: the coarse enables follow the frame, so   ``make power_check`` (open)
                  the camera ratio stays near run 19's 41.7%
 A3     medium    none yet: the SRAM gates hang on the free early     SRAM offset report after the tree
