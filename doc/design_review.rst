@@ -56,17 +56,17 @@ C3     high      the guard covers untested candidates too            run ``stall
 C4     medium    pixel port closed after a core reset until the      run ``reset_core``
                  committed set has arrived
 C5     medium    a second, committed bank is the only one sent       run ``reset_core``
-A1     high      coarse gates woken by TVALID whether or not TREADY  runs ``throughput`` and ``malformed``;
-                 is high, a 15-cycle tail after the frame, and two   the ``idle_gap`` run with a gap
-                 enable stages ahead of the frame-open pulse         before the TUSER beat is not written
+A1     high      coarse gates woken by TVALID whether or not TREADY  runs ``throughput``, ``malformed`` and
+                 is high, a 15-cycle tail after the frame, and two   ``idle_gap`` (idle gaps of 0 to 8 and
+                 enable stages ahead of the frame-open pulse         200 cycles, a held TUSER beat, caps of 1)
 A2     medium    in a frame every coarse enable but that of          every bench run (closed-gate
                  ``linebuf`` follows its unit's work, with a wake    assertions, records, ``throughput``
                  one edge ahead and a four-edge tail (section 6.1    and ``row_period`` figures); enable
                  of the specification)                               shares of ``power_camera``;
                                                                      ``make power_check`` (not run)
-A3     medium    none yet: the SRAM gates hang on the free early     SRAM offset report after the tree
-                 branch; balancing must stay inside each coarse      (open)
-                 subtree
+A3     medium    the SRAM gates hang on the free early branch, and   tree stage's branch domains
+                 the tree stage's branch balance moves a gate only   (``[flow] balance pass`` lines);
+                 on nets of the subtree of the gate above it         SRAM offset report after the tree
 A4     medium    pyramid read latency 6 (second register on its      placement timing after the rebuild
                  leg), each reader's latency in section 4.2          (not run)
 A5     medium    reset copies on the free clock, each coarse enable  run ``resets``
