@@ -236,26 +236,19 @@ module row_guard
   // Write checks
   // --------------------------------------------------------------------------
 
-  logic        pyr_valid;
-  logic [10:0] pyr_own_row;
-  word_t       pyr_low;
-  word_t       pyr_high;
-  logic [10:0] pyr_limit;
+  // A writer's pending word is always the next word of its layer, so every
+  // layer is checked against its own write progress and the pyramid's layer
+  // only picks a result. The writers' fields stay off the compare chains,
+  // which would not fit a cycle after the wire from pix_in or pyramid.
+  logic [LAYERS-1:0] allowed;
+  logic [LAYERS-1:0] pyr_target;
 
   always_comb begin
-    pyr_valid   = guard_q[1].valid;
-    pyr_own_row = guard_q[1].own_row;
-    pyr_low     = guard_q[1].low;
-    pyr_high    = guard_q[1].high;
-    pyr_limit   = guard_q[1].limit;
-    for (int layer = 2; layer < LAYERS; layer++) begin
-      if (pyr_layer == layer_t'(layer)) begin
-        pyr_valid   = guard_q[layer].valid;
-        pyr_own_row = guard_q[layer].own_row;
-        pyr_low     = guard_q[layer].low;
-        pyr_high    = guard_q[layer].high;
-        pyr_limit   = guard_q[layer].limit;
-      end
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      allowed[layer]    = write_allowed(guard_q[layer].valid, guard_q[layer].own_row, guard_q[layer].low,
+                                        guard_q[layer].high, guard_q[layer].limit, wr_row[layer],
+                                        wr_word[layer]);
+      pyr_target[layer] = layer != 0 && pyr_layer == layer_t'(layer);
     end
   end
 
@@ -267,10 +260,8 @@ module row_guard
       c0_ok  <= 1'b0;
       pyr_ok <= 1'b0;
     end else begin
-      c0_ok  <= write_allowed(guard_q[0].valid, guard_q[0].own_row, guard_q[0].low,
-                              guard_q[0].high, guard_q[0].limit, c0_row, c0_word);
-      pyr_ok <= write_allowed(pyr_valid, pyr_own_row, pyr_low, pyr_high, pyr_limit,
-                              pyr_row, pyr_word);
+      c0_ok  <= allowed[0];
+      pyr_ok <= |(allowed & pyr_target);
     end
   end
 
@@ -403,6 +394,22 @@ module row_guard
           block_q[layer] <= block_q[layer] - 4'd1;
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Every granted word is the next one of its layer, which the write checks
+  // rely on
+  always_ff @(posedge clk) begin
+    if (!rst && !frame_open) begin
+      if (c0_write)
+        assert (c0_row == wr_row[0] && c0_word == wr_word[0]);
+      if (pyr_write)
+        assert (pyr_layer != '0 && int'(pyr_layer) < LAYERS
+                && pyr_row == wr_row[pyr_layer] && pyr_word == wr_word[pyr_layer]);
     end
   end
 
