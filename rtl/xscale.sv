@@ -405,6 +405,8 @@ module xscale
   logic [7:0]       larger;
   logic [7:0]       max_finer;
   logic [7:0]       max_coarser;
+  logic             above_finer;
+  logic             above_coarser;
 
   assign issue_last = position == 4'(POSITIONS - 1);
 
@@ -465,11 +467,23 @@ module xscale
     end
   end
 
+  // The keypoint test is settled with each side's maximum, a cycle ahead of
+  // TEST, because the wide fan-out of cand leaves no room for the compare
+  // in front of divide_start
+  always_ff @(posedge main_clk) begin
+    if (side_done) begin
+      if (coarser)
+        above_coarser <= (cand.score > score) && (cand.score > maximum);
+      else
+        above_finer <= (cand.score > score) && (cand.score > maximum);
+    end
+  end
+
   // ==========================================================================
   // Keypoint test and refinement
   // ==========================================================================
 
-  assign keypoint = (!has_finer || (cand.score > max_finer)) && (!has_coarser || (cand.score > max_coarser));
+  assign keypoint = (!has_finer || above_finer) && (!has_coarser || above_coarser);
 
   logic [1:0]        divide_index;
   logic              divide_start;
@@ -507,12 +521,14 @@ module xscale
     endcase
   end
 
+  // The claim window is closed in TEST and DIVIDE, so claim_lost and its
+  // queue head compare are left out
   always_ff @(posedge clk) begin
     if (rst)
       divide_start <= 1'b0;
     else
-      divide_start <= ((state == TEST) && keypoint && !drop_xs && !claim_lost)
-                      || ((state == DIVIDE) && divider_done && !divide_last && !drop_xs && !claim_lost);
+      divide_start <= !drop_xs && (((state == TEST) && keypoint)
+                                   || ((state == DIVIDE) && divider_done && !divide_last));
   end
 
   always_ff @(posedge main_clk) begin
