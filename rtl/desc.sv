@@ -145,22 +145,26 @@ module desc
 
   logic main_enable;
   logic raw_enable;
+  logic pair_enable;
   logic patch_enable;
   logic sample_enable;
   logic main_clk;
   logic raw_clk;
+  logic pair_clk;
   logic patch_clk;
   logic sample_clk;
 
   always_ff @(posedge clk) begin
     main_enable   <= rst || (state_next != IDLE) || any_choice;
     raw_enable    <= rst || fetch_row_soon;
-    patch_enable  <= rst || vert_valid_next;
+    pair_enable   <= rst || vert_valid_next;
+    patch_enable  <= rst || vert_valid;
     sample_enable <= rst || (step_valid && second_pass);
   end
 
   clock_gate main_gate   (.clk(clk), .enable(main_enable),   .test_enable(scan_en), .gated_clk(main_clk));
   clock_gate raw_gate    (.clk(clk), .enable(raw_enable),    .test_enable(scan_en), .gated_clk(raw_clk));
+  clock_gate pair_gate   (.clk(clk), .enable(pair_enable),   .test_enable(scan_en), .gated_clk(pair_clk));
   clock_gate patch_gate  (.clk(clk), .enable(patch_enable),  .test_enable(scan_en), .gated_clk(patch_clk));
   clock_gate sample_gate (.clk(clk), .enable(sample_enable), .test_enable(scan_en), .gated_clk(sample_clk));
 
@@ -295,9 +299,14 @@ module desc
   // Binomial smoothing
   // ==========================================================================
 
+  // The filter takes three cycles a row, one more than the rows need, so
+  // each cycle holds one two-input add. A patch row lands a cycle after
+  // patch_done, which is still a cycle before the first pick reads it.
   logic [1:0]                raw_count;
-  logic [1:0][RAW-1:0][7:0]  raw;
+  logic [RAW-1:0][7:0]       previous_row;
+  logic [RAW-1:0][9:0]       upper_sum;
   logic [RAW-1:0][9:0]       column_sum;
+  logic [PATCH:0][10:0]      column_pair;
   logic [PATCH-1:0][7:0]     smooth_row;
   logic [PATCH-1:0][PATCH-1:0][7:0] patch;
 
@@ -309,11 +318,13 @@ module desc
       raw_count <= raw_count + 2'd1;
   end
 
+  // Upper rows weighted a row ahead
   always_ff @(posedge raw_clk) begin
-    raw[0] <= raw[1];
-    raw[1] <= fetch_row;
-    for (int c = 0; c < RAW; c++)
-      column_sum[c] <= 10'(raw[0][c]) + {1'b0, raw[1][c], 1'b0} + 10'(fetch_row[c]);
+    previous_row <= fetch_row;
+    for (int c = 0; c < RAW; c++) begin
+      upper_sum[c]  <= 10'(previous_row[c]) + {1'b0, fetch_row[c], 1'b0};
+      column_sum[c] <= upper_sum[c] + 10'(fetch_row[c]);
+    end
   end
 
   assign vert_valid_next = (state == LOAD) && fetch_row_valid && (raw_count == 2'd2);
@@ -328,11 +339,16 @@ module desc
     end
   end
 
-  // Row sums and rounding
+  // Neighbour pairs, then row sums and rounding
+  always_ff @(posedge pair_clk) begin
+    for (int c = 0; c <= PATCH; c++)
+      column_pair[c] <= 11'(column_sum[c]) + 11'(column_sum[c+1]);
+  end
+
   always_comb begin
     for (int u = 0; u < PATCH; u++) begin
       logic [11:0] total;
-      total = 12'(column_sum[u]) + {1'b0, column_sum[u+1], 1'b0} + 12'(column_sum[u+2]) + 12'd8;
+      total = 12'(column_pair[u]) + 12'(column_pair[u+1]) + 12'd8;
       smooth_row[u] = 8'(total >> 4);
     end
   end
