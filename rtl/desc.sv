@@ -476,6 +476,8 @@ module desc
   logic signed [PRODUCT_BITS-1:0]  product_y [2];
   logic signed [GRADIENT_BITS-1:0] gx;
   logic signed [GRADIENT_BITS-1:0] gy;
+  logic signed [GRADIENT_BITS-1:0] gx_negated;
+  logic signed [GRADIENT_BITS-1:0] gy_negated;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -510,13 +512,19 @@ module desc
     end
   end
 
+  // Negated sums run beside the sums, so that the orientation takes a
+  // magnitude with a select instead of an increment
   always_ff @(posedge main_clk) begin
     if (patch_done) begin
-      gx <= '0;
-      gy <= '0;
+      gx         <= '0;
+      gy         <= '0;
+      gx_negated <= '0;
+      gy_negated <= '0;
     end else if (sum_valid) begin
-      gx <= gx + GRADIENT_BITS'(product_x[0]) + GRADIENT_BITS'(product_x[1]);
-      gy <= gy + GRADIENT_BITS'(product_y[0]) + GRADIENT_BITS'(product_y[1]);
+      gx         <= gx + GRADIENT_BITS'(product_x[0]) + GRADIENT_BITS'(product_x[1]);
+      gy         <= gy + GRADIENT_BITS'(product_y[0]) + GRADIENT_BITS'(product_y[1]);
+      gx_negated <= gx_negated - GRADIENT_BITS'(product_x[0]) - GRADIENT_BITS'(product_x[1]);
+      gy_negated <= gy_negated - GRADIENT_BITS'(product_y[0]) - GRADIENT_BITS'(product_y[1]);
     end
   end
 
@@ -538,13 +546,15 @@ module desc
   desc_orient #(
     .GRADIENT_BITS (GRADIENT_BITS)
   ) orientation (
-    .clk    (main_clk),
-    .rst    (rst),
-    .start  (orient_start),
-    .gx     (gx),
-    .gy     (gy),
-    .done   (orient_done),
-    .orient (orient)
+    .clk        (main_clk),
+    .rst        (rst),
+    .start      (orient_start),
+    .gx         (gx),
+    .gy         (gy),
+    .gx_negated (gx_negated),
+    .gy_negated (gy_negated),
+    .done       (orient_done),
+    .orient     (orient)
   );
 
   // ==========================================================================

@@ -12,6 +12,8 @@ module desc_orient
   input  logic                            start,
   input  logic signed [GRADIENT_BITS-1:0] gx,
   input  logic signed [GRADIENT_BITS-1:0] gy,
+  input  logic signed [GRADIENT_BITS-1:0] gx_negated,
+  input  logic signed [GRADIENT_BITS-1:0] gy_negated,
   output logic                            done,
   output logic [5:0]                      orient
 );
@@ -23,11 +25,31 @@ module desc_orient
   // Magnitudes
   // --------------------------------------------------------------------------
 
+  // The comparison of magnitudes is made for each pair of signs and picked
+  // by the signs, so the sign selects stay off the compare chain
+  logic [MAGNITUDE_BITS-1:0] plus_x;
+  logic [MAGNITUDE_BITS-1:0] plus_y;
+  logic [MAGNITUDE_BITS-1:0] minus_x;
+  logic [MAGNITUDE_BITS-1:0] minus_y;
   logic [MAGNITUDE_BITS-1:0] abs_x;
   logic [MAGNITUDE_BITS-1:0] abs_y;
+  logic                      y_larger;
 
-  assign abs_x = MAGNITUDE_BITS'(gx[GRADIENT_BITS-1] ? -gx : gx);
-  assign abs_y = MAGNITUDE_BITS'(gy[GRADIENT_BITS-1] ? -gy : gy);
+  assign plus_x  = MAGNITUDE_BITS'(gx);
+  assign plus_y  = MAGNITUDE_BITS'(gy);
+  assign minus_x = MAGNITUDE_BITS'(gx_negated);
+  assign minus_y = MAGNITUDE_BITS'(gy_negated);
+  assign abs_x   = gx[GRADIENT_BITS-1] ? minus_x : plus_x;
+  assign abs_y   = gy[GRADIENT_BITS-1] ? minus_y : plus_y;
+
+  always_comb begin
+    case ({gx[GRADIENT_BITS-1], gy[GRADIENT_BITS-1]})
+      2'b00:   y_larger = plus_y > plus_x;
+      2'b01:   y_larger = minus_y > plus_x;
+      2'b10:   y_larger = plus_y > minus_x;
+      default: y_larger = minus_y > minus_x;
+    endcase
+  end
 
   logic [MAGNITUDE_BITS-1:0] minor;
   logic [MAGNITUDE_BITS-1:0] major;
@@ -37,9 +59,9 @@ module desc_orient
 
   always_ff @(posedge clk) begin
     if (start) begin
-      steep      <= abs_y > abs_x;
-      minor      <= (abs_y > abs_x) ? abs_x : abs_y;
-      major      <= (abs_y > abs_x) ? abs_y : abs_x;
+      steep      <= y_larger;
+      minor      <= y_larger ? abs_x : abs_y;
+      major      <= y_larger ? abs_y : abs_x;
       negative_x <= gx[GRADIENT_BITS-1];
       negative_y <= gy[GRADIENT_BITS-1];
     end
@@ -130,5 +152,13 @@ module desc_orient
   always_ff @(posedge clk)
     if (product_valid && product_last)
       orient <= folded;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk)
+    if (!rst && start)
+      assert (gx_negated == -gx && gy_negated == -gy);
 
 endmodule
