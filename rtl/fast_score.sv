@@ -20,8 +20,13 @@ module fast_score
   // Every difference is taken less one and clamped at zero. Both operations
   // commute with min and max, so the maximum of the arc minima is already
   // min(max(M - 1, 0), 255) and no decrement is left for the last stage.
+  // The bright difference rises with the pixel and the dark one falls, so
+  // the pair compares run on the circle pixels beside the subtractors and
+  // only pick a difference. The centre, which fans out to every pair, then
+  // meets no compare.
   logic [ARCS-1:0][7:0] bright;
   logic [ARCS-1:0][7:0] dark;
+  logic [ARCS-1:0]      rising;
 
   always_comb begin
     for (int i = 0; i < ARCS; i++) begin
@@ -32,6 +37,7 @@ module fast_score
       dark_sum   = {1'b0, center} + {1'b0, ~circle[i]};
       bright[i]  = bright_sum[8] ? bright_sum[7:0] : 8'd0;
       dark[i]    = dark_sum[8] ? dark_sum[7:0] : 8'd0;
+      rising[i]  = circle[i] < circle[(i + 1) % ARCS];
     end
   end
 
@@ -48,8 +54,8 @@ module fast_score
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ARCS; i++) begin
-      bright_pair_q[i] <= min8(bright[i], bright[(i + 1) % ARCS]);
-      dark_pair_q[i]   <= min8(dark[i], dark[(i + 1) % ARCS]);
+      bright_pair_q[i] <= rising[i] ? bright[i] : bright[(i + 1) % ARCS];
+      dark_pair_q[i]   <= rising[i] ? dark[(i + 1) % ARCS] : dark[i];
     end
   end
 
