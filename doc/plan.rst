@@ -613,6 +613,14 @@ Every unit gates its register groups through ``clock_gate`` (an ICG cell)
 whose enable comes from a flop on the unit's clock, beside the group. At least
 90% of the flops sit behind a gate.
 
+The tree stage resizes every gate ahead of the tree, to ICGx5 where it drives
+a macro's clock pin and ICGx3 elsewhere, because an ICGx1 level costs 60 to
+80 ps at SS and the tree builder pads every other subtree to the deepest one.
+After the tree, whole gated units are balanced on the free tree first and the
+gates inside each unit second. A gate only moves to a net of the subtree of
+the gate above it, so no register is ever clocked while its unit's gate is
+closed.
+
 The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock
 through a coarse gate at the top of their subtree, ahead of their fine gates.

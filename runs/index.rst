@@ -38,6 +38,9 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 21   26bedaf     views, power, drop  n/a       n/a          n/a          n/a         n/a        n/a         ``21_views_power_ir.rst``
 22   0c6da73     repair after tree   -337.9    -8.66        -2.5         not run     n/a        not read    ``22_clock_tree.rst``
 23   b714a33     detailed placement  -306.9    -11.98       not run      not read    n/a        not read    ``23_placement_guides.rst``
+24   8523a10     detailed placement  -166.9    -29.32       not run      not read    n/a        not read    ``24_new_rtl_tree.rst``
+24   8523a10     repair after tree   -404.1    -151.86      4.2          not read    n/a        not read    ``24_new_rtl_tree.rst``
+25   c4675f4     detailed placement  -308.0    -171.65      not run      not read    n/a        not read    ``25_unit_enables.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
@@ -51,3 +54,6 @@ Run 19 slack is on wires extracted from its one-iteration detailed route;
 the DRC figure marked ‡ is the router's marker count (103,933 violations
 by its own count).
 
+Run 24's global route had not ended when its record was written, and run
+25 stops in the table at detailed placement for the same reason at its
+repair after the tree.

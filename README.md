@@ -21,9 +21,9 @@ specification is `doc/plan.rst`, the ports and registers are in
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
-changes need a reason from a report, a review or a failing test. The layout
-figures below come from run 19 (commit 2f101ce, RTL 95f5d55) unless a row
-says otherwise; no later RTL has been routed.
+changes need a reason from a report, a review or a failing test. The
+sign-off figures in the table below come from run 19 (commit 2f101ce, RTL
+95f5d55) unless a row says otherwise. No later RTL has been routed.
 
 Since run 19 these RTL changes have landed, each with its report (plan
 sections 4.2, 4.4 and 6.1, review findings A1 to A8):
@@ -36,25 +36,40 @@ sections 4.2, 4.4 and 6.1, review findings A1 to A8):
   select, the `xscale` fetch rotation and the queue-head choices of
   `xscale` and `desc` are registered a cycle earlier (run 20 path classes).
 - Coarse clock gates stop the frame-only units with no frame, and every
-  SRAM is clocked through its own gate, for run 19's power ratios.
+  SRAM is clocked through its own gate, for run 19's power ratios. Inside a
+  frame every coarse gate but that of `linebuf` now follows its own unit's
+  work (finding A2).
 - A sampling pass in `desc` no longer starts in the cycle of a drop, which
   the gated bench exposed.
+- The row guard checks each layer against its own write progress, `xscale`
+  settles its keypoint test a cycle ahead, `desc` smooths in two-input adds
+  and takes the orientation magnitudes by select, and the segment test picks
+  each pair minimum by comparing circle pixels (the worst placed path
+  classes of run 24). These last changes have not been placed.
 
-`make bench` passes on this RTL (16 of 16 bench items, coverage 98.6% of
-lines). Its throughput stays at 516 pixels per 1000 cycles with a drain of
-8,285 cycles. It has not yet been synthesized by the flow, placed or timed.
+`make bench` passes on the RTL of this commit (16 of 16 bench items, 12 runs
+with `idle_gap` after `cap`, coverage 98.6% of lines and 97.7% of branches,
+mutants 26 of 30 and 17 of 20). Throughput stays at 516 pixels per 1000
+cycles with a drain of 8,285 cycles.
 
-The flow now seeds every unit in its floorplan area, fences the detector,
-its scheduler and `nms` by the read-return taps, keeps the port and reader
-fences through both placements, derives the placement density from the free
-area, estimates signal wires from run 19's routed layer mix and adds 50 ps
-of expected skew before the tree (plan sections 7 and 8). On the run 20
-netlist this placement met every read-return path after repair (probe run
-23). The clock tree stage builds a trunk with a double-width clock rule and
-repairs hold in both modes (run 22). The route stage fails on overflow and
-the detailed route on any violation; repair on global-route wires runs
-outside the router's incremental mode, the cause of the stalls of runs 17
-and 18. None of these has run end to end yet.
+Run 24 placed the tap-register RTL (commit 15dbcef) with the seeded
+placement, the reader fence and the free-area density: -166.9 ps and
+-29.3 ns after repair at SS on placement estimates, the best placement so
+far, with every read return and detector window path met. Its clock tree
+showed that the tree builder pads every gated subtree to the deepest one
+(438 delay buffers, 1,032 ps of mean insertion, 320 ps of skew at SS). The
+tree stage now upsizes the gates and balances whole units before the gates
+inside them (173 ps of skew on the same placement). The estimated power
+ratio with no frame is 11.9% on run 24's tree, against run 19's 30.9%; the
+camera ratio was 46.1% before the unit enables (run 24, estimates on
+placement parasitics). Run 25 takes the unit enables and the new tree
+stage through the flow (figures in its record).
+
+The route stage fails on overflow and the detailed route on any violation;
+repair on global-route wires runs outside the router's incremental mode.
+Run 24's global route was still in its congestion iterations after 90
+minutes when this commit was made, so no global route of the new RTL has a
+result yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -68,10 +83,10 @@ and 18. None of these has run end to end yet.
 | Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed (run 12) | runs 08, 12 |
 | SLVT cells | at most 32% | 16.4% (28,549 of 174,375) | `make cells_clocks_check`, run 19 final |
 | Gated flops | at least 90% | 92.3% (26,625 of 28,833) | `make cells_clocks_check`, run 19 final |
-| Bench | every run passes, 40 s in all | 12 of 12, 38 to 42 s depending on machine load | `make bench` |
+| Bench | every run passes, 40 s in all | 12 of 12; 62 to 64 s on a loaded machine with `idle_gap` added (`signoff` notes the 40 s budget) | `make bench` |
 | Gate-level runs | every run from every start | 24 of 24 on the synthesized netlist and on the netlist of the run 19 repaired tree, which the route does not change | `signoff run --only gatesim`, run 19 |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20) | `make bench` |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.6% of branches | `make bench` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.7% of branches | `make bench` |
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
