@@ -77,7 +77,22 @@ Power estimate
 
 Estimated as in run 24: OpenSTA on ``cts.odb`` of this run with placement
 parasitics at the typical corner, and the activity that each ``signoff``
-power run simulated on this netlist. POWER_TABLE
+power run simulated on this netlist. The table below sets it against run 24, whose coarse gates
+follow only the frame.
+
+============  =================  =================  ==========
+Workload      Run 24, cells      Run 25, cells      Run 25 ratio
+============  =================  =================  ==========
+full load     38.38 mW           36.21 mW           100%
+camera        17.68 mW (46.1%)   10.05 mW           27.8%
+no frame      4.56 mW (11.9%)    3.75 mW            10.3%
+============  =================  =================  ==========
+
+With the unit enables the camera ratio falls from an estimated 46.1% to
+27.8%, under the 40% limit, and the clock network at one camera's rate from
+11.6 to 6.2 mW. The no-frame ratio stays under 15%. Both are estimates on
+placement parasitics of an unrepaired tree; the requirement is measured by
+``make power_check`` on a routed database, which has not been built.
 
 Open
 ====

@@ -61,9 +61,11 @@ showed that the tree builder pads every gated subtree to the deepest one
 tree stage now upsizes the gates and balances whole units before the gates
 inside them (173 ps of skew on the same placement). The estimated power
 ratio with no frame is 11.9% on run 24's tree, against run 19's 30.9%; the
-camera ratio was 46.1% before the unit enables (run 24, estimates on
-placement parasitics). Run 25 takes the unit enables and the new tree
-stage through the flow (figures in its record).
+camera ratio was 46.1% before the unit enables. Run 25 takes the unit
+enables and the new tree stage through the tree: the estimated ratios are
+10.3% with no frame and 27.8% at one camera's rate (estimates on placement
+parasitics), with 222 ps of skew at SS on its own placement, which came out
+worse than run 24's (-308.0 ps after repair).
 
 The route stage fails on overflow and the detailed route on any violation;
 repair on global-route wires runs outside the router's incremental mode.
@@ -96,7 +98,7 @@ result yet.
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
 | Power | | 90.634 mW at TT on the full-load workload, 58.27 mW of it in the macros | run 19, full `signoff run` |
-| Power ratios (own check) | standard-cell power with no frame at most 15%, at one camera's rate at most 40% of full load | fail: 30.9% with no frame and 41.7% at one camera's rate (9.99, 13.50 and 32.37 mW of cells); with no frame the clock tree takes 6.38 mW and the flops 3.09 mW | run 19 final, `make power_check` |
+| Power ratios (own check) | standard-cell power with no frame at most 15%, at one camera's rate at most 40% of full load | fail: 30.9% with no frame and 41.7% at one camera's rate (9.99, 13.50 and 32.37 mW of cells); with no frame the clock tree takes 6.38 mW and the flops 3.09 mW. Estimated on the tree of run 25 (placement parasitics, OpenSTA at TT with the bench's activity): 10.3% and 27.8% | run 19 final, `make power_check`; run 25 estimate |
 
 ## Own checks
 
