@@ -95,28 +95,23 @@ module row_guard
   // Write progress
   // --------------------------------------------------------------------------
 
+  // A granted word is always the next word of its layer, so progress steps
+  // from its own registers. The writers' row and word cross the strip from
+  // pix_in and pyramid and are only compared in the checks below.
   always_ff @(posedge clk) begin
     if (rst || frame_open) begin
       wr_row  <= '0;
       wr_word <= '0;
     end else begin
-      if (c0_write) begin
-        if (c0_word == dims.words[0] - word_t'(1)) begin
-          wr_row[0]  <= c0_row + row_t'(1);
-          wr_word[0] <= '0;
-        end else begin
-          wr_row[0]  <= c0_row;
-          wr_word[0] <= c0_word + word_t'(1);
-        end
-      end
-      for (int layer = 1; layer < LAYERS; layer++) begin
-        if (pyr_write && pyr_layer == layer_t'(layer)) begin
-          if (pyr_word == dims.words[layer] - word_t'(1)) begin
-            wr_row[layer]  <= pyr_row + row_t'(1);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        logic write;
+        write = (layer == 0) ? c0_write : (pyr_write && pyr_layer == layer_t'(layer));
+        if (write) begin
+          if (wr_word[layer] == dims.words[layer] - word_t'(1)) begin
+            wr_row[layer]  <= wr_row[layer] + row_t'(1);
             wr_word[layer] <= '0;
           end else begin
-            wr_row[layer]  <= pyr_row;
-            wr_word[layer] <= pyr_word + word_t'(1);
+            wr_word[layer] <= wr_word[layer] + word_t'(1);
           end
         end
       end
@@ -160,9 +155,9 @@ module row_guard
       tick_t stamp_q;
 
       if (layer == 0) begin : g_c0
-        assign hit = c0_write && c0_word == word_t'(word);
+        assign hit = c0_write && wr_word[0] == word_t'(word);
       end else begin : g_pyr
-        assign hit = pyr_write && pyr_layer == layer_t'(layer) && pyr_word == word_t'(word);
+        assign hit = pyr_write && pyr_layer == layer_t'(layer) && wr_word[layer] == word_t'(word);
       end
 
       always_ff @(posedge clk) begin
