@@ -7,25 +7,25 @@ module refine_divider (
   input  logic              rst,
   input  logic              start,
   input  logic              wide,
-  input  logic signed [9:0] numerator,
+  input  logic              negative,
+  input  logic [8:0]        size,
   input  logic [9:0]        divisor,
   output logic              done,
   output logic signed [4:0] quotient
 );
 
   // Q(k, n, d) = sign(n) * floor((2k|n| + d) / 2d), with k = 8 when wide
-  // and 4 otherwise. The quotient never exceeds k, so four steps suffice.
+  // and 4 otherwise, from the sign and size of n. The quotient never exceeds
+  // k, so four steps suffice.
 
   logic [13:0] remainder;
   logic [10:0] twice;
   logic [1:0]  step;
   logic        busy;
-  logic        negative;
+  logic        negative_q;
   logic [3:0]  magnitude;
-  logic [8:0]  size;
   logic [13:0] trial;
 
-  assign size  = 9'(numerator[9] ? -numerator : numerator);
   assign trial = 14'(twice) << step;
 
   always_ff @(posedge clk) begin
@@ -43,11 +43,11 @@ module refine_divider (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= (wide ? {1'b0, size, 4'b0000} : {2'b00, size, 3'b000}) + 14'(divisor);
-      twice     <= {divisor, 1'b0};
-      negative  <= numerator[9];
-      step      <= 2'd3;
-      magnitude <= '0;
+      remainder  <= (wide ? {1'b0, size, 4'b0000} : {2'b00, size, 3'b000}) + 14'(divisor);
+      twice      <= {divisor, 1'b0};
+      negative_q <= negative;
+      step       <= 2'd3;
+      magnitude  <= '0;
     end else if (busy) begin
       if (remainder >= trial) begin
         remainder       <= remainder - trial;
@@ -57,7 +57,7 @@ module refine_divider (
     end
   end
 
-  assign quotient = negative ? -5'(magnitude) : 5'(magnitude);
+  assign quotient = negative_q ? -5'(magnitude) : 5'(magnitude);
 
   always_ff @(posedge clk)
     if (!rst && start)

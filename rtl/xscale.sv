@@ -488,8 +488,13 @@ module xscale
   logic [1:0]        divide_index;
   logic              divide_start;
   logic              divider_done;
+  logic [1:0]        operand_index;
+  logic              operand_wide;
+  logic signed [9:0] operand_n;
+  logic [9:0]        operand_d;
   logic              divide_wide;
-  logic signed [9:0] divide_n;
+  logic              divide_negative;
+  logic [8:0]        divide_size;
   logic [9:0]        divide_d;
   logic signed [4:0] quotient;
   logic signed [4:0] offset_x;
@@ -501,24 +506,37 @@ module xscale
   assign divide_last = (divide_index == 2'd2) || ((divide_index == 2'd1) && !(has_finer && has_coarser));
   assign divide_done = (state == DIVIDE) && divider_done && divide_last;
 
+  // The operands of the next division are registered as the division before
+  // it ends, so that its first step starts from the scores' registers
+  assign operand_index = (state == TEST) ? 2'd0 : divide_index + 2'd1;
+
   always_comb begin
-    case (divide_index)
+    case (operand_index)
       2'd0: begin
-        divide_wide = 1'b1;
-        divide_n    = 10'(cand.right) - 10'(cand.left);
-        divide_d    = {1'b0, cand.score, 1'b0} - 10'(cand.left) - 10'(cand.right);
+        operand_wide = 1'b1;
+        operand_n    = 10'(cand.right) - 10'(cand.left);
+        operand_d    = {1'b0, cand.score, 1'b0} - 10'(cand.left) - 10'(cand.right);
       end
       2'd1: begin
-        divide_wide = 1'b1;
-        divide_n    = 10'(cand.down) - 10'(cand.up);
-        divide_d    = {1'b0, cand.score, 1'b0} - 10'(cand.up) - 10'(cand.down);
+        operand_wide = 1'b1;
+        operand_n    = 10'(cand.down) - 10'(cand.up);
+        operand_d    = {1'b0, cand.score, 1'b0} - 10'(cand.up) - 10'(cand.down);
       end
       default: begin
-        divide_wide = 1'b0;
-        divide_n    = 10'(max_coarser) - 10'(max_finer);
-        divide_d    = {1'b0, cand.score, 1'b0} - 10'(max_finer) - 10'(max_coarser);
+        operand_wide = 1'b0;
+        operand_n    = 10'(max_coarser) - 10'(max_finer);
+        operand_d    = {1'b0, cand.score, 1'b0} - 10'(max_finer) - 10'(max_coarser);
       end
     endcase
+  end
+
+  always_ff @(posedge main_clk) begin
+    if ((state == TEST) || ((state == DIVIDE) && divider_done)) begin
+      divide_wide     <= operand_wide;
+      divide_negative <= operand_n[9];
+      divide_size     <= 9'(operand_n[9] ? -operand_n : operand_n);
+      divide_d        <= operand_d;
+    end
   end
 
   // The claim window is closed in TEST and DIVIDE, so claim_lost and its
@@ -543,7 +561,8 @@ module xscale
     .rst       (rst),
     .start     (divide_start),
     .wide      (divide_wide),
-    .numerator (divide_n),
+    .negative  (divide_negative),
+    .size      (divide_size),
     .divisor   (divide_d),
     .done      (divider_done),
     .quotient  (quotient)
