@@ -26,7 +26,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_SDC    = constraints/mullion_fde.sdc
 FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place_global place timing image unit_map check_floorplan bad_floorplan trial_route \
+.PHONY: synth floorplan place_global place timing image unit_map probe_route check_floorplan bad_floorplan trial_route \
         scan_stitch cts route gds final_timing views clock_probe sram_gate_trial
 
 # ------------------------------------------------------------------------------
@@ -105,6 +105,19 @@ MAP_DB ?= $(FLOW_BUILD)/placed.odb
 unit_map:
 	env MAP_DB=$(MAP_DB) MAP_OUT=$(FLOW_BUILD)/unit_map.txt $(OPENROAD) flow/unit_map.tcl
 	python3 flow/unit_map.py $(FLOW_BUILD)/unit_map.txt $(FLOW_BUILD)/unit_map.png 1200
+
+# Congestion of a saved database (PROBE_ROUTE_ODB): a global route with
+# three congestion iterations and overflow allowed, its per-layer table in
+# the log and its congested gcells over the unit picture
+PROBE_ROUTE_ODB ?= $(FLOW_BUILD)/placed.odb
+
+probe_route:
+	env PROBE_ODB=$(PROBE_ROUTE_ODB) PROBE_ITERATIONS=3 PROBE_REPORT=$(FLOW_BUILD)/probe_congestion.rpt \
+	  $(OPENROAD) flow/probe_route.tcl > $(FLOW_BUILD)/probe_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/probe_route.log; exit 1; }
+	@grep -A12 'Final congestion report' $(FLOW_BUILD)/probe_route.log
+	env MAP_DB=$(PROBE_ROUTE_ODB) MAP_OUT=$(FLOW_BUILD)/probe_units.txt $(OPENROAD) flow/unit_map.tcl > /dev/null
+	python3 flow/congestion_map.py $(FLOW_BUILD)/probe_units.txt $(FLOW_BUILD)/probe_congestion.rpt \
+	  $(FLOW_BUILD)/probe_congestion.png 1400
 
 # ------------------------------------------------------------------------------
 # Scan chains

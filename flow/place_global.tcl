@@ -32,8 +32,11 @@ set core [$block getCoreArea]
 # ==============================================================================
 
 # Each unit starts in its area of the plan's floorplan (section 7), and the
-# placer spreads it from there. The line buffer's readers start by the read
-# return taps in the middle of the strip, the port units by their pins.
+# placer spreads it from there. No unit is fenced: a fence over the readers
+# (runs 23 to 26) packed the band above the macros so that a probe route of
+# run 26 left 231,864 overflow, against 1,289 without it. The line buffer's
+# readers start by the read return taps in the middle of the strip, the port
+# units by their pins.
 # Boxes are x and y ranges in um from the core's lower left corner; the
 # macro block spans x 89 to 537 and y 0 to 86.
 set seeds {
@@ -112,34 +115,6 @@ dict for {prefix count} $counts {
     }
 }
 puts "\[flow\] unit seeds: [tcl::mathop::+ {*}[dict values $counts]] cells in their unit's area, $other in the centre"
-
-
-# ==============================================================================
-# Reader region
-# ==============================================================================
-
-# The detector with its scheduler and suppression reads the line buffer at
-# every cycle of a row, so it is fenced by the read return taps in the
-# middle of the strip. A seed alone let it drift 250 um west (probe
-# placement of the run 20 netlist).
-set fences {
-    readers {190 400 88 156} {u_detect u_rst_detect u_sched u_rst_sched u_nms u_rst_nms}
-}
-foreach {name box prefixes} $fences {
-    lassign $box x_low x_high y_low y_high
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {[$core xMin] + round($x_low * $dbu)}] [expr {[$core yMin] + round($y_low * $dbu)}] \
-        [expr {[$core xMin] + round($x_high * $dbu)}] [expr {[$core yMin] + round($y_high * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[lindex [split [$inst getName] /] 0] in $prefixes} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts "\[flow\] region $name: $members instances"
-}
 
 # ==============================================================================
 # Global placement
