@@ -41,6 +41,7 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 24   8523a10     detailed placement  -166.9    -29.32       not run      not read    n/a        not read    ``24_new_rtl_tree.rst``
 24   8523a10     repair after tree   -404.1    -151.86      4.2          not read    n/a        not read    ``24_new_rtl_tree.rst``
 25   c4675f4     detailed placement  -308.0    -171.65      not run      not read    n/a        not read    ``25_unit_enables.rst``
+26   53399a1     detailed placement  -416.2    -7.17        not run      231,864 *   n/a        not read    ``26_reader_fence.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
