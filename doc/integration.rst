@@ -242,7 +242,7 @@ inside the block, and the chip sees it only through the Liberty arcs.
 
 Both resets are active low and taken synchronously. ``rst_n`` belongs to
 ``clk`` and ``presetn`` to ``pclk``. Each passes a two-flop synchronizer in
-its own domain and then one registered copy per unit, so the logic sees a
+its own domain and then one stage of registered copies, so the logic sees a
 reset three or four edges of its clock after the port changes. In test mode
 (``test_mode`` = 1) both synchronizers are bypassed and the ports drive the
 resets directly.

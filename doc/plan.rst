@@ -703,8 +703,10 @@ test enable is ``scan_en``.
 ----------
 
 Both resets are synchronous. Each reset input passes a ``sync_2ff`` in its own
-domain, bypassed by ``test_mode``, and is then distributed as one registered
-copy per unit. A synchronous reset acts only on an edge that reaches the flop,
+domain, bypassed by ``test_mode``, and is then distributed as registered
+copies of equal latency, one per unit and one more for the row guard, each
+line buffer bank and each pyramid target, so that no copy drives loads across
+the strip. A synchronous reset acts only on an edge that reaches the flop,
 so every gate enable is forced to 1 while its domain is in reset. The copies
 stay on the free clock, and each coarse enable takes its reset term from its
 unit's copy. A register behind a fine gate then takes its reset on the sixth

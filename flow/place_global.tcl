@@ -40,29 +40,32 @@ set core [$block getCoreArea]
 # Boxes are x and y ranges in um from the core's lower left corner; the
 # macro block spans x 89 to 537 and y 0 to 86.
 set seeds {
-    u_pix_in         {0 16 60 96}
-    u_rst_pix_in     {0 16 60 96}
-    u_core_reset     {0 8 70 86}
-    u_pyramid        {40 200 88 156}
-    u_rst_pyramid    {40 200 88 156}
-    u_sched          {280 340 100 156}
-    u_rst_sched      {280 340 100 156}
-    u_detect         {210 300 88 156}
-    u_rst_detect     {210 300 88 156}
-    u_nms            {300 390 88 156}
-    u_rst_nms        {300 390 88 156}
-    u_xscale         {400 480 88 156}
-    u_rst_xscale     {400 480 88 156}
-    u_desc           {460 600 40 156}
-    u_rst_desc       {460 600 40 156}
-    u_linebuf        {89 537 70 110}
-    u_rst_linebuf    {250 380 88 110}
-    u_kp_out         {610 626 60 96}
-    u_rst_kp_out     {610 626 60 96}
-    u_frame_ctrl     {540 626 0 156}
-    u_rst_frame_ctrl {540 626 0 156}
-    u_regs           {540 626 0 156}
-    u_rst_regs       {540 626 0 156}
+    u_pix_in             {0 16 60 96}
+    u_rst_pix_in         {0 16 60 96}
+    u_core_reset         {0 8 70 86}
+    u_pyramid            {40 200 88 156}
+    u_rst_pyramid        {40 200 88 156}
+    g_rst_pyramid_target {40 200 88 156}
+    u_sched              {280 340 100 156}
+    u_rst_sched          {280 340 100 156}
+    u_detect             {210 300 88 156}
+    u_rst_detect         {210 300 88 156}
+    u_nms                {300 390 88 156}
+    u_rst_nms            {300 390 88 156}
+    u_xscale             {400 480 88 156}
+    u_rst_xscale         {400 480 88 156}
+    u_desc               {460 600 40 156}
+    u_rst_desc           {460 600 40 156}
+    u_linebuf            {89 537 70 110}
+    u_rst_linebuf        {250 380 88 110}
+    u_rst_row_guard      {250 380 88 110}
+    g_rst_linebuf_bank   {89 537 70 110}
+    u_kp_out             {610 626 60 96}
+    u_rst_kp_out         {610 626 60 96}
+    u_frame_ctrl         {540 626 0 156}
+    u_rst_frame_ctrl     {540 626 0 156}
+    u_regs               {540 626 0 156}
+    u_rst_regs           {540 626 0 156}
 }
 set other_seed {89 537 88 156}
 

@@ -8,6 +8,8 @@ module linebuf
   input  logic                   clk,
   input  logic                   sram_clk,
   input  logic                   rst,
+  input  logic  [MACROS-1:0]     bank_rst,
+  input  logic                   guard_rst,
   input  logic                   scan_en,
   input  dims_t                  dims,
   input  logic                   frame_open,
@@ -117,7 +119,7 @@ module linebuf
 
   row_guard u_row_guard (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (guard_rst),
     .scan_en           (scan_en),
     .dims              (dims),
     .frame_open        (frame_open),
@@ -242,17 +244,20 @@ module linebuf
   assign score_wr_macro = score_macro(score_wr_slot);
   assign score_rd_macro = score_macro(score_rd_slot);
 
-  // Write grants are known a cycle ahead, so their macros come from a flop
+  // Write grants are known a cycle ahead, so their macros come from a flop.
+  // Each bit of the c0 select drives the data mux of its bank, so it takes
+  // that bank's reset.
   macro_mask_t c0_select_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_write  <= '0;
-      c0_select_q <= '0;
+      busy_write <= '0;
     end else begin
-      busy_write  <= (c0_go_next ? macro_bit(c0_macro) : '0)
-                   | (pyr_go_next ? macro_bit(pyr_macro) : '0);
-      c0_select_q <= c0_go_next ? macro_bit(c0_macro) : '0;
+      busy_write <= (c0_go_next ? macro_bit(c0_macro) : '0)
+                  | (pyr_go_next ? macro_bit(pyr_macro) : '0);
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      c0_select_q[macro] <= !bank_rst[macro] && c0_go_next && c0_macro == macro_t'(macro);
     end
   end
 
@@ -362,7 +367,7 @@ module linebuf
     linebuf_bank u_bank (
       .clk        (clk),
       .sram_clk   (sram_clk),
-      .rst        (rst),
+      .rst        (bank_rst[macro]),
       .scan_en    (scan_en),
       .write_next (bank_write_next[macro]),
       .ce         (bank_ce[macro]),

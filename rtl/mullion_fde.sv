@@ -49,18 +49,21 @@ module mullion_fde
   // Core reset
   // ==========================================================================
 
-  logic core_rst;
-  logic rst_pix_in;
-  logic rst_pyramid;
-  logic rst_linebuf;
-  logic rst_sched;
-  logic rst_detect;
-  logic rst_nms;
-  logic rst_xscale;
-  logic rst_desc;
-  logic rst_kp_out;
-  logic rst_regs;
-  logic rst_frame_ctrl;
+  logic              core_rst;
+  logic              rst_pix_in;
+  logic              rst_pyramid;
+  logic [LAYERS-2:0] rst_pyramid_target;
+  logic              rst_linebuf;
+  logic [MACROS-1:0] rst_linebuf_bank;
+  logic              rst_row_guard;
+  logic              rst_sched;
+  logic              rst_detect;
+  logic              rst_nms;
+  logic              rst_xscale;
+  logic              rst_desc;
+  logic              rst_kp_out;
+  logic              rst_regs;
+  logic              rst_frame_ctrl;
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -80,6 +83,19 @@ module mullion_fde
   reset_copy u_rst_kp_out     (.clk(clk), .rst_in(core_rst), .rst(rst_kp_out));
   reset_copy u_rst_regs       (.clk(clk), .rst_in(core_rst), .rst(rst_regs));
   reset_copy u_rst_frame_ctrl (.clk(clk), .rst_in(core_rst), .rst(rst_frame_ctrl));
+  reset_copy u_rst_row_guard  (.clk(clk), .rst_in(core_rst), .rst(rst_row_guard));
+
+  // The pyramid targets and the line buffer banks each take a copy of their
+  // own, because the loads of one copy for the unit spread over the strip.
+  // Every copy has the latency of the unit copies, so all leave reset on the
+  // same edge.
+  for (genvar target = 0; target < LAYERS - 1; target++) begin : g_rst_pyramid_target
+    reset_copy u_rst (.clk(clk), .rst_in(core_rst), .rst(rst_pyramid_target[target]));
+  end
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_rst_linebuf_bank
+    reset_copy u_rst (.clk(clk), .rst_in(core_rst), .rst(rst_linebuf_bank[macro]));
+  end
 
   // ==========================================================================
   // Coarse clock gates
@@ -603,6 +619,7 @@ module mullion_fde
   pyramid u_pyramid (
     .clk          (pyramid_clk),
     .rst          (rst_pyramid),
+    .target_rst   (rst_pyramid_target),
     .scan_en      (scan_en),
     .dims         (dims),
     .frame_open   (frame_open),
@@ -635,6 +652,8 @@ module mullion_fde
     .clk               (linebuf_clk),
     .sram_clk          (clk),
     .rst               (rst_linebuf),
+    .bank_rst          (rst_linebuf_bank),
+    .guard_rst         (rst_row_guard),
     .scan_en           (scan_en),
     .dims              (dims),
     .frame_open        (frame_open),

@@ -7,6 +7,7 @@ module pyramid
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic  [LAYERS-2:0]  target_rst,
   input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  dims_t               dims,
@@ -39,7 +40,7 @@ module pyramid
   output logic                active
 );
 
-  localparam int TARGETS     = 5;
+  localparam int TARGETS     = LAYERS - 1;
   localparam int PHASES      = 4;
   localparam int PHASE_PIX   = 8;
   localparam int SETTLE_TIME = 6;
@@ -90,7 +91,7 @@ module pyramid
     logic target_clk;
 
     always_ff @(posedge clk) begin
-      advance_en_q[target] <= rst || frame_open || row_done[target];
+      advance_en_q[target] <= target_rst[target] || frame_open || row_done[target];
     end
 
     clock_gate u_cg_target (
@@ -108,7 +109,7 @@ module pyramid
 
     // d0 rows alternate between the corner rows 3b and 3b + 2 of a block
     always_ff @(posedge target_clk) begin
-      if (rst || open_q) begin
+      if (target_rst[target] || open_q) begin
         next_row    <= '0;
         source_top  <= row_t'(1);
         target_slot <= '0;
@@ -179,7 +180,7 @@ module pyramid
         room = finished[target + 2]
                || 11'(next_row_q[target]) < 11'(source_top_q[target + 2]) + 11'd16;
       end
-      ready_q[target] <= !rst && !open_q && !finished[target] && room
+      ready_q[target] <= !target_rst[target] && !open_q && !finished[target] && room
                          && wr_row[SOURCE[target]] > source_top_q[target];
     end
   end

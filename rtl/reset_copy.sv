@@ -3,7 +3,7 @@
 // ============================================================================
 
 // Every copy has the same input, so synthesis would merge them into one flop
-// that drives the whole strip. The kept hierarchy holds one copy per unit.
+// that drives the whole strip. The kept hierarchy holds each copy apart.
 (* keep_hierarchy *)
 module reset_copy (
   input  logic clk,
