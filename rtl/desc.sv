@@ -53,7 +53,7 @@ module desc
   localparam int    GRADIENT_BITS = 21;
   localparam int    PRODUCT_BITS  = WEIGHT_BITS + 9;
 
-  localparam int    GUARD_DELAY   = 5;
+  localparam int    GUARD_DELAY   = 6;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -261,43 +261,102 @@ module row_guard
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2 : patch state and the stamp of its last word
+  // Stage 2 : patch state and the stamps of its word groups
   // --------------------------------------------------------------------------
 
-  logic  [LAYERS-1:0]      complete_q;
-  logic  [LAYERS-1:0][1:0] complete_holder_q;
-  tick_t [LAYERS-1:0]      stamp_high_q;
-  tick_t                   stamp_now_q;
+  // The stamp of the patch's last word is selected in two cycles, first
+  // within each group of eight words and then among the groups, because one
+  // select over 40 words does not fit a cycle. The patch state and the time
+  // base are sampled with the group stamps and follow them a cycle later.
+  // xscale and desc count the stages from a holder to its drop in their
+  // GUARD_DELAY, so a stage added here must be counted there.
+  localparam int GROUP_BITS  = 3;
+  localparam int GROUP_WORDS = 1 << GROUP_BITS;
+
+  logic  [LAYERS-1:0]      select_complete_q;
+  logic  [LAYERS-1:0][1:0] select_holder_q;
+  tick_t                   select_now_q;
 
   always_ff @(posedge clk) begin
-    stamp_now_q <= now_q;
+    select_now_q <= now_q;
     for (int layer = 0; layer < LAYERS; layer++) begin
       logic [10:0] written;
-      tick_t       stamp_high;
 
-      written    = 11'(wr_row[layer]);
-      stamp_high = '0;
-      for (int word = 0; word < LAYER_WORDS[layer]; word++) begin
-        if (guard_q[layer].high == word_t'(word)) begin
-          stamp_high = stamp[int'(LAYER_BASE[layer]) + word];
-        end
-      end
+      written = 11'(wr_row[layer]);
 
-      complete_q[layer]        <= !rst && guard_q[layer].valid
+      select_complete_q[layer] <= !rst && guard_q[layer].valid
                                   && (written >= guard_q[layer].own_row
                                       || (written + 11'd1 == guard_q[layer].own_row
                                           && wr_word[layer] > guard_q[layer].high));
-      complete_holder_q[layer] <= guard_q[layer].holder;
-      stamp_high_q[layer]      <= stamp_high;
+      select_holder_q[layer]   <= guard_q[layer].holder;
+    end
+  end
+
+  tick_t [LAYERS-1:0] stamp_high_q;
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_stamp_select
+    localparam int GROUPS = (LAYER_WORDS[layer] + GROUP_WORDS - 1) / GROUP_WORDS;
+
+    tick_t [GROUPS-1:0]                   group_stamp_q;
+    logic  [$bits(word_t)-GROUP_BITS-1:0] group_q;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int FIRST = GROUP_WORDS * group;
+      localparam int WORDS = (LAYER_WORDS[layer] - FIRST < GROUP_WORDS) ? LAYER_WORDS[layer] - FIRST : GROUP_WORDS;
+
+      always_ff @(posedge clk) begin
+        tick_t group_stamp;
+
+        group_stamp = '0;
+        for (int offset = 0; offset < WORDS; offset++) begin
+          if (guard_q[layer].high[GROUP_BITS-1:0] == GROUP_BITS'(offset)) begin
+            group_stamp = stamp[int'(LAYER_BASE[layer]) + FIRST + offset];
+          end
+        end
+        group_stamp_q[group] <= group_stamp;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_q <= guard_q[layer].high[$bits(word_t)-1:GROUP_BITS];
+    end
+
+    always_ff @(posedge clk) begin
+      tick_t stamp_high;
+
+      stamp_high = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (group_q == $bits(group_q)'(group)) begin
+          stamp_high = group_stamp_q[group];
+        end
+      end
+      stamp_high_q[layer] <= stamp_high;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2b : patch age
+  // Stage 2b : stamp of the last word
   // --------------------------------------------------------------------------
 
-  // The stamp select and the subtraction take a cycle each. The time base
-  // is sampled with the stamp, so the age is that of the select cycle.
+  logic  [LAYERS-1:0]      complete_q;
+  logic  [LAYERS-1:0][1:0] complete_holder_q;
+  tick_t                   stamp_now_q;
+
+  always_ff @(posedge clk) begin
+    stamp_now_q <= select_now_q;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      complete_q[layer]        <= !rst && select_complete_q[layer];
+      complete_holder_q[layer] <= select_holder_q[layer];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2c : patch age
+  // --------------------------------------------------------------------------
+
+  // The stamp select takes two cycles and the subtraction a third. The time
+  // base is sampled with the group stamps, so the age is that of the first
+  // select cycle.
   logic  [LAYERS-1:0]      patch_q;
   logic  [LAYERS-1:0][1:0] patch_holder_q;
   tick_t [LAYERS-1:0]      patch_age_q;

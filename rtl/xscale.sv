@@ -48,7 +48,7 @@ module xscale
 
   localparam int WINDOW      = 9;
   localparam int POSITIONS   = 9;
-  localparam int GUARD_DELAY = 5;
+  localparam int GUARD_DELAY = 6;
 
   localparam int KQ_DEPTH [LAYERS] = '{4, 4, 4, 8, 4, 8};
 
