@@ -2,8 +2,7 @@
 # clock_split.tcl : long clock nets split under buffers near their loads
 # ------------------------------------------------------------------------------
 
-# Sourced by a stage that has read the database, the constraints and
-# parasitics at the corner of the clock slew limit. The tree builder leaves
+# Sourced by the clock split stage. The tree builder leaves
 # some nets of gated subtrees with one buffer driving loads 100 to 230 um
 # apart, or far from a driver that legalization moved. Each clock net with a
 # register clock pin over split_slew is cut into groups by location, and each
@@ -97,7 +96,9 @@ proc split_clock_nets {} {
             incr index
         }
     }
-    # The timing graph does not see the new buffers' arcs otherwise
+    # The timing graph does not time the new buffers otherwise. After this
+    # the session still gives slews but no clock arrivals, so the stage only
+    # splits and writes the database.
     sta::network_changed
     puts "\[flow\] clock split: $split nets over [format %.0f $::split_slew] ps split under $added buffers"
     return $added

@@ -530,18 +530,6 @@ for {set pass 0} {$pass < $sram_passes} {incr pass} {
 }
 
 # ==============================================================================
-# Long clock nets
-# ==============================================================================
-
-source flow/clock_split.tcl
-estimate_parasitics -placement
-for {set pass 0} {$pass < 2} {incr pass} {
-    if {![split_clock_nets]} break
-    legalize
-    estimate_parasitics -placement
-}
-
-# ==============================================================================
 # Clock rule
 # ==============================================================================
 

@@ -6,7 +6,7 @@ set flow_corners {ss SS ff FF}
 source flow/common.tcl
 source flow/clock_report.tcl
 
-read_db $flow_build/cts.odb
+read_db $flow_build/cts_split.odb
 
 # ==============================================================================
 # Scan order by clock branch

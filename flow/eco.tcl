@@ -153,10 +153,6 @@ foreach port {scan_en test_mode} {
 }
 puts "\[flow\] $moved_loads tree loads moved to a nearer leaf"
 
-# Clock nets over the slew limit on the routed wires
-source flow/clock_split.tcl
-split_clock_nets
-
 # A net that repair_design leaves over its slew limit is driven harder: a
 # buffer goes to the next size, up to BUFx12f, for at most three rounds.
 # The scan enable and test mode trees are built from fixed buffers and are

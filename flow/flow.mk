@@ -138,9 +138,11 @@ scan_stitch: $(PLACE_TARGET)
 BACKEND_COMMON = $(FLOW_COMMON) flow/clock_report.tcl
 
 cts: scan_stitch
-	@$(RUN_STAGE) cts --in $(FLOW_BUILD)/scan_stitched.odb flow/cts.tcl flow/clock_split.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) cts --in $(FLOW_BUILD)/scan_stitched.odb flow/cts.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/cts.odb -- $(OPENROAD) flow/cts.tcl
-	@$(RUN_STAGE) cts_repair --in $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/scan_chains.txt flow/cts_repair.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) cts_split --in $(FLOW_BUILD)/cts.odb flow/cts_split.tcl flow/clock_split.tcl $(BACKEND_COMMON) \
+	  --out $(FLOW_BUILD)/cts_split.odb -- $(OPENROAD) flow/cts_split.tcl
+	@$(RUN_STAGE) cts_repair --in $(FLOW_BUILD)/cts_split.odb $(FLOW_BUILD)/scan_chains.txt flow/cts_repair.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/cts_repaired.odb -- $(OPENROAD) flow/cts_repair.tcl
 
 # ------------------------------------------------------------------------------
@@ -158,7 +160,7 @@ route: cts
 	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
 	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl flow/fill.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/routed.odb -- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/detail_route.tcl
-	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/clock_split.tcl flow/drc_markers.tcl flow/fill.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl flow/fill.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def -- env ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl
 
 # ------------------------------------------------------------------------------
