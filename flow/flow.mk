@@ -151,11 +151,12 @@ cts: scan_stitch
 # and the detailed router's own limit of iterations (counted from 0).
 # ECO_REPAIR=0 or fewer iterations serve for measurements only.
 ECO_REPAIR ?= 1
+ROUTE_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 63
 
 route: cts
 	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl $(BACKEND_COMMON) \
-	  --out $(FLOW_BUILD)/global_routed.odb -- $(OPENROAD) flow/global_route.tcl
+	  --out $(FLOW_BUILD)/global_routed.odb -- env ROUTE_OVERFLOW=$(ROUTE_OVERFLOW) $(OPENROAD) flow/global_route.tcl
 	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl flow/fill.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/routed.odb -- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/detail_route.tcl
 	@$(RUN_STAGE) eco --in $(FLOW_BUILD)/routed.odb flow/eco.tcl flow/drc_markers.tcl flow/fill.tcl $(BACKEND_COMMON) \

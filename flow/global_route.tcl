@@ -23,9 +23,16 @@ set_global_routing_layer_adjustment M3-M7 0.25
 # The route must end with no overflow: detours through what is left cost
 # the clock and the long nets far more than the estimate (runs 17 to 20).
 # Only the trial route lets overflow through.
+# ROUTE_OVERFLOW=1 lets a measurement run carry the overflow left after
+# ten iterations into detailed routing; its record must say so.
 pin_access
-set failed [catch {global_route -congestion_iterations 30 \
-    -congestion_report_file $flow_build/congestion.rpt -verbose} message]
+if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
+    set failed [catch {global_route -congestion_iterations 10 -allow_congestion \
+        -congestion_report_file $flow_build/congestion.rpt -verbose} message]
+} else {
+    set failed [catch {global_route -congestion_iterations 30 \
+        -congestion_report_file $flow_build/congestion.rpt -verbose} message]
+}
 if {$failed} {
     stop_flow "global route: $message"
 }
