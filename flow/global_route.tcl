@@ -20,6 +20,26 @@ stage_settings
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.25
 
+# The router drops a clock net's rule one net at a time when it meets
+# congestion, and starts its overflow iterations again after each: with
+# the rule on 1,893 nets, run 27's route was at iteration 18 of 30 after 50
+# minutes. The rule stays on the trunk only, from the clock port to the
+# tree's root.
+set block [ord::get_db_block]
+set relaxed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set trunk [expr {[$net getName] eq "clk"}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clk_trunk_* [[$iterm getInst] getName]]} { set trunk 1 }
+    }
+    if {!$trunk} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+    }
+}
+puts "\[flow\] clock rule taken off $relaxed nets below the trunk"
+
 # The route must end with no overflow: detours through what is left cost
 # the clock and the long nets far more than the estimate (runs 17 to 20).
 # Only the trial route lets overflow through.
