@@ -42,9 +42,8 @@ puts "\[flow\] clock rule taken off $relaxed nets below the trunk"
 
 # The route must end with no overflow: detours through what is left cost
 # the clock and the long nets far more than the estimate (runs 17 to 20).
-# Only the trial route lets overflow through.
-# ROUTE_OVERFLOW=1 lets a measurement run carry the overflow left after
-# ten iterations into detailed routing; its record must say so.
+# ROUTE_OVERFLOW=1 lets a measurement run carry the overflow left after ten
+# iterations into detailed routing, and its record must say so.
 pin_access
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
     set failed [catch {global_route -congestion_iterations 10 -allow_congestion \
