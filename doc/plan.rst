@@ -621,6 +621,15 @@ gates inside each unit second. A gate only moves to a net of the subtree of
 the gate above it, so no register is ever clocked while its unit's gate is
 closed.
 
+The tree builder can leave one buffer driving loads 100 to 230 um apart, or
+a buffer that legalization moved far from its loads. A stage after the tree
+cuts every clock net with a pin over 55 ps at SS into groups of at most
+40 um and 16 loads, each under a buffer of its own, so that every clock pin
+stays under the 60 ps limit at TT. The double-width clock rule goes on the
+trunk and branch nets, and the route stage keeps it on the trunk only,
+because the global router restarts its overflow iterations for each clock
+net whose rule it drops under congestion.
+
 The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock
 through a coarse gate at the top of their subtree, ahead of their fine gates.

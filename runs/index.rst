@@ -42,6 +42,8 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 24   8523a10     repair after tree   -404.1    -151.86      4.2          not read    n/a        not read    ``24_new_rtl_tree.rst``
 25   c4675f4     detailed placement  -308.0    -171.65      not run      not read    n/a        not read    ``25_unit_enables.rst``
 26   53399a1     detailed placement  -416.2    -7.17        not run      231,864 *   n/a        not read    ``26_reader_fence.rst``
+27   e16182c     detailed placement  -52.4     -2.64        not run      964 *       n/a        not read    ``27_unfenced.rst``
+27   e16182c     repair after tree   -228.9    -13.61       -6.0         not read    n/a        not read    ``27_unfenced.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database

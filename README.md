@@ -23,7 +23,8 @@ specification is `doc/plan.rst`, the ports and registers are in
 The design is not signed off. The RTL is frozen at commit 95f5d55: later RTL
 changes need a reason from a report, a review or a failing test. The
 sign-off figures in the table below come from run 19 (commit 2f101ce, RTL
-95f5d55) unless a row says otherwise. No later RTL has been routed.
+95f5d55) unless a row says otherwise. No later RTL has been routed in
+detail.
 
 Since run 19 these RTL changes have landed, each with its report (plan
 sections 4.2, 4.4 and 6.1, review findings A1 to A8):
@@ -32,46 +33,45 @@ sections 4.2, 4.4 and 6.1, review findings A1 to A8):
   a tap register in the middle of the strip (read latency 5, 6 for the
   pyramid), for run 19's congestion and run 20's read-return paths.
 - The detector loads each word into a column shift register in place of a
-  32-to-1 select (run 19's worst path, -529.8 ps), and the `nms` lane
-  select, the `xscale` fetch rotation and the queue-head choices of
-  `xscale` and `desc` are registered a cycle earlier (run 20 path classes).
+  32-to-1 select, and the `nms` lane select, the `xscale` fetch rotation and
+  the queue-head choices of `xscale` and `desc` are registered a cycle
+  earlier (run 20 path classes).
 - Coarse clock gates stop the frame-only units with no frame, and every
-  SRAM is clocked through its own gate, for run 19's power ratios. Inside a
-  frame every coarse gate but that of `linebuf` now follows its own unit's
-  work (finding A2).
-- A sampling pass in `desc` no longer starts in the cycle of a drop, which
-  the gated bench exposed.
-- The row guard checks each layer against its own write progress, `xscale`
-  settles its keypoint test a cycle ahead, `desc` smooths in two-input adds
-  and takes the orientation magnitudes by select, and the segment test picks
-  each pair minimum by comparing circle pixels (the worst placed path
-  classes of run 24). These last changes have not been placed.
+  SRAM is clocked through its own gate. Inside a frame every coarse gate but
+  that of `linebuf` follows its own unit's work (finding A2).
+- Run 24 path classes: `xscale` settles its keypoint test a cycle ahead,
+  `desc` smooths in two-input adds and selects the orientation magnitudes,
+  and the segment test picks each pair minimum by comparing circle pixels.
+- Run 26 path classes: the row guard steps each layer's write progress from
+  its own registers, and `xscale` registers the divider's operands a cycle
+  ahead. These are in run 27.
+- Run 27 path classes, not yet placed: parallel reset copies of the same
+  latency for each bank, the row guard and each pyramid target, and the row
+  guard's stamp select in two cycles. A guard now releases one cycle later,
+  and `desc` and `xscale` wait one more edge for a drop.
 
 `make bench` passes on the RTL of this commit (16 of 16 bench items, 12 runs
-with `idle_gap` after `cap`, coverage 98.6% of lines and 97.7% of branches,
-mutants 26 of 30 and 17 of 20). Throughput stays at 516 pixels per 1000
-cycles with a drain of 8,285 cycles.
+with `idle_gap` after `cap`, coverage 98.7% of lines and 97.9% of branches,
+mutants 26 of 30 and 18 of 20). Throughput stays at 516 pixels per 1000
+cycles with a drain of 8,285 cycles. The longest held c0 row is 2,531
+cycles against a limit of 2,539.
 
-Run 24 placed the tap-register RTL (commit 15dbcef) with the seeded
-placement, the reader fence and the free-area density: -166.9 ps and
--29.3 ns after repair at SS on placement estimates, the best placement so
-far, with every read return and detector window path met. Its clock tree
-showed that the tree builder pads every gated subtree to the deepest one
-(438 delay buffers, 1,032 ps of mean insertion, 320 ps of skew at SS). The
-tree stage now upsizes the gates and balances whole units before the gates
-inside them (173 ps of skew on the same placement). The estimated power
-ratio with no frame is 11.9% on run 24's tree, against run 19's 30.9%; the
-camera ratio was 46.1% before the unit enables. Run 25 takes the unit
-enables and the new tree stage through the tree: the estimated ratios are
-10.3% with no frame and 27.8% at one camera's rate (estimates on placement
-parasitics), with 222 ps of skew at SS on its own placement, which came out
-worse than run 24's (-308.0 ps after repair).
+Run 26 found the cause of the congestion that stopped every route since run
+23. The fence over the detector, scheduler and suppression packed the band
+above the macros, and a probe route (`make probe_route`) left 231,864
+overflow against 1,289 without it. Run 27 placed the design without the
+fence: -52.4 ps and -2.64 ns at SS on placement estimates, the best
+placement so far, with 964 overflow in the probe. Its tree has 170 ps of
+skew at SS and every SRAM 55 to 68 ps early at FF. After the repair that
+follows the tree the design reads -228.9 ps (-13.6 ns) of setup and -6.0 ps
+of hold, with the classes that the unplaced RTL changes above address.
 
-The route stage fails on overflow and the detailed route on any violation;
-repair on global-route wires runs outside the router's incremental mode.
-Run 24's global route was still in its congestion iterations after 90
-minutes when this commit was made, so no global route of the new RTL has a
-result yet.
+Two flow changes come from run 27. A stage between the tree and its repair
+splits long clock nets, which left the worst clock pin at 48.6 ps at SS on a
+copy of run 27's tree (264.4 ps before). The route stage keeps the clock
+rule on the trunk only, because the router restarts its overflow
+iterations for every clock net whose rule it drops. Run 27's global route
+was at iteration 18 of 30 after 50 minutes for that reason.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
