@@ -106,5 +106,48 @@ Global route
 
 The route stage's global route (30 congestion iterations, no overflow
 allowed) took 6.5 minutes of pin access and was at its eighteenth extra
-iteration after 50 minutes, when it was stopped so that a measurement
-route could use the cores.
+iteration after 50 minutes, when it was stopped. The router was restarting
+its overflow iterations each time it dropped the clock rule of one
+congested clock net (GRT-0273), and 1,893 nets carried the rule. This also
+explains run 24's route stage, which did not end.
+
+The route stage was run again on the same repaired tree, from commit
+f0e252c with ``ROUTE_OVERFLOW=1``: the clock rule stays on the trunk only
+(taken off 1,842 nets), and the overflow left after ten iterations passes to
+the detailed route. This is a measurement, not the release flow. The global
+route then took 19.5 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1566622        758341           48.41%             2 /  0 / 89
+    M3             2534429       1225757           48.36%             1 /  5 / 60
+    M4             1957277        837241           42.78%             3 /  1 / 174
+    M5             2171175        687595           31.67%             1 /  4 / 50
+    M6             1657046        584471           35.27%             3 /  1 / 108
+    M7             1666459        182042           10.92%             0 /  2 / 31
+    Total         11553008       4275447           37.01%            10 / 13 / 512
+
+On the global-route wires the design read -633.5 ps (-693.0 ns) of setup
+and -198.6 ps of hold, before repair. The clock is the cause::
+
+    [clock] clk  ss  registers  30451  insertion min  941.2  max 1321.2  mean 1077.4  skew 380.0 ps
+    [clock] clk  ff  registers  30451  insertion min  619.2  max  939.1  mean  728.3  skew 320.0 ps
+
+``make clock_probe`` routes the clock nets alone on an empty grid. On this
+tree it gave 174.0 ps of skew and 800.9 ps of mean insertion at SS, close
+to the estimate (169.8 and 861.2 ps). The clock loses 200 ps of skew only
+when it shares the route with the signal nets. Even alone, 75% of the clock
+guide length lies on M1 to M3, although the stage settings give the clock
+M4 to M7.
+
+The scan enable leaves read up to 2,548 ps of slew on the global-route
+wires, which the repair in the stage addresses. That repair had not ended
+when this record was written, so no detailed route of this RTL exists.
+
+Open
+====
+
+* Clock routes kept through the signal route, on M4 to M7, so that the
+  routed skew stays near the tree's 170 ps.
+* The repair and the detailed route of this run.
+* Placement and tree of the RTL of commits cce4e5b and 8f52644, with the
+  clock split stage.

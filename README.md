@@ -75,8 +75,8 @@ was at iteration 18 of 30 after 50 minutes for that reason.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | run 19, `make final_timing`, full `signoff run` |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated | run 19 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF ; run 27: -52.4 ps, -2.64 ns after placement, -228.9 ps, -13.6 ns after the tree and its repair (estimated parasitics) | run 19, `make final_timing`, full `signoff run`; run 27 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated ; run 27: 170.3 ps at SS and 124.1 ps at FF estimated, SRAMs 55.4 to 68.0 ps early at FF, 3 port registers over 50 ps (worst 61.6 ps), 108 clock pins over 60 ps at TT before the clock split stage, which left none on a copy of the tree | runs 19 and 27 |
 | Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted | run 19, `make final_timing` |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
@@ -92,7 +92,7 @@ was at iteration 18 of 30 after 50 minutes for that reason.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | 2,445 overflow after ten extra iterations, 465 on M2, 1,045 on M4, 809 on M6 (run 19); with the chained read return 280 after the tree (run 20 C, from commit 2b28dcf, with setup on the global-route wires at -753 ps against run 19's -452 ps), and 637 in a probe of the placed committed RTL against 2,694 for run 19's placement | runs 19 and 20 |
+| Global route | no overflow | run 27 (measurement, `ROUTE_OVERFLOW=1`, clock rule on the trunk only): 512 after ten iterations in 19.5 minutes, 89 on M2, 174 on M4, 108 on M6; -633.5 ps of setup and -198.6 ps of hold before repair on its wires, with 380.0 ps of clock skew at SS against 174.0 ps when the clock is routed alone. Probe routes of placements: 231,864 with the reader fence (run 26), 964 without it (run 27). Run 19: 2,445 | runs 19, 26 and 27 |
 | Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over | run 19, full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
@@ -127,8 +127,8 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make ci` | model checks, `signoff run --only lock,design,bench,mutants,coverage`, synthesis to global placement, `signoff run --early` on the placed database, floorplan check |
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
-| `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, repair at SS and FF |
-| `make route` | global route with no overflow and repair on its wires, detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
+| `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, long clock nets split under buffers near their loads (`cts_split.odb`), repair at SS and FF |
+| `make route` | global route with no overflow (`ROUTE_OVERFLOW=1` lets the overflow of ten iterations through, for measurements only) and repair on its wires, detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
 | `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
@@ -141,6 +141,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make ir_sources`, `make ir` | feed points where the chip's M8 pairs cross the M7 pins, and static drop at them |
 | `make bench_bad` | the `row_period` run on `row_period_narrow`, which must fail |
 | `make clock_probe` | clock figures of a repaired tree on estimates and on a route of the clock nets alone |
+| `make probe_route` | congestion of `PROBE_ROUTE_ODB` (default `placed.odb`): a global route of three iterations with overflow allowed, its table and a picture of the congested gcells |
 
 `build/` holds every generated file and is never committed. Runs are recorded
 in `runs/`.
