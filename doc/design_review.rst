@@ -76,6 +76,9 @@ A6     low       the macro holds its output while its clock is       bank assert
 A7     low       shift register kept, its 2.5 mW counted in          ``make power_check`` (not run)
                  section 8 (estimate)
 A8     low       closed-gate checks on the free clock at the top     every bench run
+A9     low       open: a drop in flight for an ``xscale`` item that  not covered; ``desc``
+                 has finished can abort the next candidate (window   ``claim_lost`` branch not reached
+                 of 6 cycles with ``GUARD_DELAY`` 6)                 by the bench
 =====  ========  ==================================================  ==================================
 
 3 Cases
@@ -194,3 +197,13 @@ C5 Half-written set at a core reset
 If the core reset ends after the width of a new set is written and before the
 commit, a repeat of the held set would send a size nobody committed. The
 commit copies the held set into a committed bank, and only that bank is sent.
+
+A9 Drops in flight after an item ends
+-------------------------------------
+
+The row guard now selects a stamp in two cycles, so a holder's drop reaches
+``desc`` and ``xscale`` one edge later and both wait six edges
+(``GUARD_DELAY``) before a claim counts as kept. ``xscale`` has no settle
+count after it finishes an item, so a drop already on its way for that item
+can abort the next candidate, which is then lost. No bench run aims at this,
+and the ``claim_lost`` branch of ``desc`` is not reached by the bench.
