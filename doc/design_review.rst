@@ -205,5 +205,6 @@ The row guard now selects a stamp in two cycles, so a holder's drop reaches
 ``desc`` and ``xscale`` one edge later and both wait six edges
 (``GUARD_DELAY``) before a claim counts as kept. ``xscale`` has no settle
 count after it finishes an item, so a drop already on its way for that item
-can abort the next candidate, which is then lost. No bench run aims at this,
+can abort the next candidate, which is then lost. The window was five cycles
+before the change and is six now. No bench run aims at this,
 and the ``claim_lost`` branch of ``desc`` is not reached by the bench.
