@@ -5,7 +5,7 @@
 import re
 import sys
 
-from unit_map import COLOURS, OTHER, write_png
+from unit_map import COLOURS, OTHER, fill_box, write_png
 
 BOX = re.compile(r"bbox\s*=\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\)"
                  r"\s*on\s+Layer\s+(\S+)")
@@ -55,14 +55,7 @@ def main(boxes_file, report, png_file, width):
     pixels = bytearray([255] * (width * height * 3))
 
     def fill(x_low, y_low, x_high, y_high, colour):
-        left = int((x_low - die[0]) * scale)
-        right = max(left + 1, int((x_high - die[0]) * scale))
-        top = height - max(int((y_high - die[1]) * scale), 1)
-        bottom = height - int((y_low - die[1]) * scale)
-        for y in range(max(top, 0), min(bottom, height)):
-            for x in range(max(left, 0), min(right, width)):
-                offset = (y * width + x) * 3
-                pixels[offset:offset + 3] = bytes(colour)
+        fill_box(pixels, width, height, die, scale, (x_low, y_low, x_high, y_high), colour)
 
     # Units in pale colours, macros dark, congested gcells on top by layer
     boxes.sort(key=lambda entry: entry[0] != "macro")

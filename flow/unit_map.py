@@ -35,6 +35,18 @@ def write_png(path, width, height, pixels):
         file.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def fill_box(pixels, width, height, die, scale, box, colour):
+    x_low, y_low, x_high, y_high = box
+    left = int((x_low - die[0]) * scale)
+    right = max(left + 1, int((x_high - die[0]) * scale))
+    top = height - max(int((y_high - die[1]) * scale), 1)
+    bottom = height - int((y_low - die[1]) * scale)
+    for y in range(max(top, 0), min(bottom, height)):
+        for x in range(max(left, 0), min(right, width)):
+            offset = (y * width + x) * 3
+            pixels[offset:offset + 3] = bytes(colour)
+
+
 def main(boxes_file, png_file, width):
     boxes = []
     die = None
@@ -53,16 +65,8 @@ def main(boxes_file, png_file, width):
     pixels = bytearray([255] * (width * height * 3))
     # macros first, so that cells in the channels are drawn over their halos
     boxes.sort(key=lambda entry: entry[0] != "macro")
-    for unit, (x_low, y_low, x_high, y_high) in boxes:
-        colour = COLOURS.get(unit, OTHER)
-        left = int((x_low - die[0]) * scale)
-        right = max(left + 1, int((x_high - die[0]) * scale))
-        top = height - max(int((y_high - die[1]) * scale), 1)
-        bottom = height - int((y_low - die[1]) * scale)
-        for y in range(max(top, 0), min(bottom, height)):
-            for x in range(max(left, 0), min(right, width)):
-                offset = (y * width + x) * 3
-                pixels[offset:offset + 3] = bytes(colour)
+    for unit, box in boxes:
+        fill_box(pixels, width, height, die, scale, box, COLOURS.get(unit, OTHER))
     write_png(png_file, width, height, pixels)
     print(f"unit_map: {len(boxes)} boxes, {width} x {height} pixels, {png_file}")
 
