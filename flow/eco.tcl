@@ -12,6 +12,7 @@ set flow_corners {ss SS ff FF}
 source flow/common.tcl
 source flow/clock_report.tcl
 source flow/drc_markers.tcl
+source flow/repair_nets.tcl
 source flow/fill.tcl
 
 read_db $flow_build/routed.odb
@@ -22,9 +23,13 @@ stage_settings
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-# Extracts the routed wires and reads them for both corners
+# Extracts the routed wires and reads them for both corners. The placement
+# estimate is made first, so that it is the source for the nets that a
+# repair changes: only those are estimated again, and the router is not
+# called at each parasitic update (see flow/global_route.tcl).
 proc read_extracted {name} {
     set spef $::flow_build/$name.spef
+    estimate_parasitics -placement
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
     foreach corner {ss ff} {
@@ -96,10 +101,12 @@ set before_nets  [net_signatures]
 set before_cells [cell_states]
 
 remove_fillers
-global_route -start_incremental
+# One overflow iteration for each reroute inside the repairs, as in the
+# global route stage (flow/global_route.tcl)
+global_route -start_incremental -congestion_iterations 1 -allow_congestion
 
-# Slew, capacitance and fan-out first
-repair_design -verbose
+# Slew and capacitance first, on the nets that break a limit
+repair_nets "electrical repair on extracted wires"
 
 # A load of the scan enable or test mode tree that repair moved far from its
 # driver (a cloned clock gate keeps its original's leaf) moves to the nearest
