@@ -17,9 +17,14 @@ stage_settings
 # ==============================================================================
 
 # M2 carries the cell rails' followpins and most pin access, so it keeps
-# more room than the layers above
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M7 0.25
+# more room than the layers above. At 0.35 on M2 and 0.25 above, run 28's
+# route left 1,408 overflow with 38% of the derated capacity in use; the
+# same placement at 0.2 and 0.1 routed with none in ten iterations and 4.3
+# minutes, with 14% less wire (2.61 against 3.03 m) and slack on its wires
+# of -290 ps against -486 ps. The overflow was the derating's, in a few
+# spots over the macro channels and by the east pins, not the layers'.
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-M7 0.1
 
 # The router drops a clock net's rule one net at a time when it meets
 # congestion, and starts its overflow iterations again after each: with

@@ -9,8 +9,8 @@ read_constraints
 stage_settings
 
 # Same layer adjustments as the route stage, so that overflow compares
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-M7 0.1
 
 set iterations $::env(PROBE_ITERATIONS)
 global_route -allow_congestion -congestion_iterations $iterations \

@@ -15,8 +15,8 @@ source flow/fill.tcl
 read_db $flow_build/cts_repaired.odb
 stage_settings
 
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-M7 0.1
 
 set congestion_iterations 10
 set detail_iterations     4
