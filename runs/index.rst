@@ -44,10 +44,17 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 26   53399a1     detailed placement  -416.2    -7.17        not run      231,864 *   n/a        not read    ``26_reader_fence.rst``
 27   e16182c     detailed placement  -52.4     -2.64        not run      964 *       n/a        not read    ``27_unfenced.rst``
 27   e16182c     repair after tree   -228.9    -13.61       -6.0         not read    n/a        not read    ``27_unfenced.rst``
+28   9b23bef     detailed placement  -40.5     -2.93        not run      not run     n/a        not read    ``28_route_repair.rst``
+28   9b23bef     repair after tree   -235.9    -21.69       -12.3        1,408       n/a        not read    ``28_route_repair.rst``
+28   1eb28bb     global route        -143.7    -60.06       -111.0       0           n/a        not read    ``28_route_repair.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
 (global route with three extra iterations), not from the route stage.
+Run 28's second row gives the route stage's overflow on that tree with the
+layer adjustments of commit 9b23bef; its third row is the same tree
+through the route stage of commit 1eb28bb, with slack on the global-route
+wires after the repair there.
 Slack marked † is estimated from the global-route wires before any repair.
 Run 20 has two rows: variant C through the route stage's global route, and
 variant D (the committed RTL) through placement.

@@ -45,9 +45,9 @@ sections 4.2, 4.4 and 6.1, review findings A1 to A8):
 - Run 26 path classes: the row guard steps each layer's write progress from
   its own registers, and `xscale` registers the divider's operands a cycle
   ahead. These are in run 27.
-- Run 27 path classes, not yet placed: parallel reset copies of the same
-  latency for each bank, the row guard and each pyramid target, and the row
-  guard's stamp select in two cycles. A guard now releases one cycle later,
+- Run 27 path classes, placed and globally routed in run 28: parallel
+  reset copies of the same latency for each bank, the row guard and each
+  pyramid target, and the row guard's stamp select in two cycles. A guard now releases one cycle later,
   and `desc` and `xscale` wait one more edge for a drop.
 
 `make bench` passes on the RTL of this commit (16 of 16 bench items, 12 runs
@@ -56,28 +56,40 @@ mutants 26 of 30 and 18 of 20). Throughput stays at 516 pixels per 1000
 cycles with a drain of 8,285 cycles. The longest held c0 row is 2,531
 cycles against a limit of 2,539.
 
-Run 26 found the cause of the congestion that stopped every route since run
-23. The fence over the detector, scheduler and suppression packed the band
-above the macros, and a probe route (`make probe_route`) left 231,864
-overflow against 1,289 without it. Run 27 placed the design without the
-fence: -52.4 ps and -2.64 ns at SS on placement estimates, the best
-placement so far, with 964 overflow in the probe. Its tree has 170 ps of
-skew at SS and every SRAM 55 to 68 ps early at FF. After the repair that
-follows the tree the design reads -228.9 ps (-13.6 ns) of setup and -6.0 ps
-of hold, with the classes that the unplaced RTL changes above address.
+Run 27 placed the design without the reader fence that had packed the band
+above the macros (run 26): -52.4 ps and -2.64 ns at SS on placement
+estimates. Run 28 took the RTL of run 27's path classes through placement
+(-40.5 ps, -2.93 ns), the tree, the clock split stage (worst clock pin
+48.6 ps, from 180.3 ps) and the repair after the tree (-235.9 ps, -21.7 ns,
+hold -12.3 ps), and then through the route stage's global route and its
+repair. Three causes that had kept the route stage from finishing since run
+17 are found and fixed:
 
-Two flow changes come from run 27. A stage between the tree and its repair
-splits long clock nets, which left the worst clock pin at 48.6 ps at SS on a
-copy of run 27's tree (264.4 ps before). The route stage keeps the clock
-rule on the trunk only, because the router restarts its overflow
-iterations for every clock net whose rule it drops. Run 27's global route
-was at iteration 18 of 30 after 50 minutes for that reason.
+- The layer adjustments (0.35 on M2, 0.25 above) made the overflow: 1,408
+  on run 28's tree against none at 0.2 and 0.1, with 14% less wire and
+  4.4 minutes of routing.
+- The router restarts its overflow iterations for each clock net whose rule
+  it drops, the trunk too; the rule now comes off every net before the
+  global route.
+- A repair on global-route parasitics reroutes the changed nets at every
+  parasitic update, which stalled runs 17, 18 and 27. The stage now repairs
+  only the nets over a limit, on the route's parasitics read back from
+  SPEF, and routes the changed nets once.
+
+On the repaired global route of run 28 (no overflow) the design reads
+-143.7 ps (-60.1 ns) of setup and -111.0 ps of hold at its own corners, with
+303.8 ps of clock skew at SS against 211.7 ps estimated after the tree. The
+router gives the clock layer range only to clock nets that drive no
+register: every leaf net is routed on the signal layers, mostly M2 and M3,
+while the tree was balanced for M5. That and the long leaf nets of the
+top-level registers' branch are the skew that the tree never saw, and the
+next step. The run record is `runs/28_route_repair.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF ; run 27: -52.4 ps, -2.64 ns after placement, -228.9 ps, -13.6 ns after the tree and its repair (estimated parasitics) | run 19, `make final_timing`, full `signoff run`; run 27 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated ; run 27: 170.3 ps at SS and 124.1 ps at FF estimated, SRAMs 55.4 to 68.0 ps early at FF, 3 port registers over 50 ps (worst 61.6 ps), 108 clock pins over 60 ps at TT before the clock split stage, which left none on a copy of the tree | runs 19 and 27 |
-| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted | run 19, `make final_timing` |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF ; run 27: -52.4 ps, -2.64 ns after placement, -228.9 ps, -13.6 ns after the tree and its repair (estimated parasitics); run 28: -40.5 ps, -2.93 ns after placement, -235.9 ps, -21.7 ns after the tree and its repair (estimated parasitics), -143.7 ps, -60.1 ns after repair on the global-route wires | run 19, `make final_timing`, full `signoff run`; runs 27 and 28 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated ; run 27: 170.3 ps at SS and 124.1 ps at FF estimated, SRAMs 55.4 to 68.0 ps early at FF, 3 port registers over 50 ps (worst 61.6 ps), 108 clock pins over 60 ps at TT before the clock split stage, which left none on a copy of the tree; run 28: 164.9 ps at SS after the tree, 211.7 ps after its repair, 303.8 ps on the repaired global route; SRAMs 48.9 to 72.7 ps early at FF after the tree, 39.8 to 132.6 ps on the repaired global route; 57 port registers over 50 ps at SS after the repair (worst 95.1 ps); worst clock pin 48.6 ps after the clock split | runs 19, 27 and 28 |
+| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted; run 28: -12.3 ps after the tree and its repair, -111.0 ps after repair on the global-route wires | run 19, `make final_timing`; run 28 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
@@ -92,7 +104,7 @@ was at iteration 18 of 30 after 50 minutes for that reason.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | run 27 (measurement, `ROUTE_OVERFLOW=1`, clock rule on the trunk only): 512 after ten iterations in 19.5 minutes, 89 on M2, 174 on M4, 108 on M6; -633.5 ps of setup and -198.6 ps of hold before repair on its wires, with 380.0 ps of clock skew at SS against 174.0 ps when the clock is routed alone. Probe routes of placements: 231,864 with the reader fence (run 26), 964 without it (run 27). Run 19: 2,445 | runs 19, 26 and 27 |
+| Global route | no overflow | run 28 (commits 5d6e404 and 1eb28bb, release mode): none after the repair on its wires, 4.4 minutes for the route; 1,408 with the earlier layer adjustments. Run 27 (measurement): 512 after ten iterations. Run 19: 2,445 | runs 19, 27 and 28 |
 | Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over | run 19, full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
@@ -128,7 +140,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, long clock nets split under buffers near their loads (`cts_split.odb`), repair at SS and FF |
-| `make route` | global route with no overflow (`ROUTE_OVERFLOW=1` lets the overflow of ten iterations through, for measurements only) and repair on its wires, detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
+| `make route` | global route with no overflow (`ROUTE_OVERFLOW=1` lets the overflow of ten iterations through, for measurements only) and repair on its wires (the nets over a limit, then setup and hold, timed on the route's parasitics read back from SPEF; the changed nets are routed once), detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
 | `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
