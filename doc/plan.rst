@@ -626,9 +626,15 @@ a buffer that legalization moved far from its loads. A stage after the tree
 cuts every clock net with a pin over 55 ps at SS into groups of at most
 40 um and 16 loads, each under a buffer of its own, so that every clock pin
 stays under the 60 ps limit at TT. The double-width clock rule goes on the
-trunk and branch nets, and the route stage keeps it on the trunk only,
-because the global router restarts its overflow iterations for each clock
-net whose rule it drops under congestion.
+trunk and branch nets for the repair after the tree. The route stage takes
+it off every net, because the global router restarts its overflow
+iterations for each clock net whose rule it drops under congestion, the
+trunk's included (run 28). The router gives the clock layers (M4 to M7)
+only to clock nets that drive no register; every leaf net is routed on the
+signal layers, mostly M2 and M3, which the tree's M5 estimate does not
+foresee (run 28: 211.7 ps of skew at SS after the tree's repair, 303.8 ps
+on the repaired global route). Keeping the leaf nets on the upper layers
+is open.
 
 The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock

@@ -184,3 +184,34 @@ The gap between -24.0 and -143.7 ps is the placement estimate of the nets
 that the repair changed, against their route. Hold repair stopped short of
 its margin (RSZ-0064) with -43.9 ps on its own figures. Every SRAM clock
 stays early at FF, by 39.8 ps (bank 6) to 132.6 ps.
+
+A second trial (run 28c) built the tree, the split and the repair again
+from run 28's stitched database with every clock wire estimated on M3
+(36 ohm/um) instead of M5, so that the tree would be balanced for the
+layers its leaf nets take. On estimates the tree read 264.6 ps of skew at
+SS, the repair after it -600.0 ps (-243.2 ns), and its global route (same
+settings as the probe in step 3, no overflow)::
+
+    worst slack max -729.51
+    tns max -490344.19
+    worst slack min -106.64
+    [clock] clk  ss  registers  30683  insertion min  896.2  max 1290.7  mean 1044.5  skew 394.4 ps
+
+against -290.5 ps and 356.2 ps for run 28's own tree on the same route
+settings. A uniform wire estimate does not fix a skew that comes from
+which nets the router puts low; the trial is not taken into the flow.
+
+Open
+====
+
+* The clock on the route. The leaf clock nets need the upper layers or
+  their own routes ahead of the signal nets: the router gives the clock
+  layer range to non-leaf nets only, and the route sees wire that a
+  detailed route of the clock nets has left. The top-level registers'
+  branch needs leaf nets of bounded span.
+* Hold repair after the tree. The shift-mode pass puts its delay cells on
+  the QN nets that the scan inputs share with functional loads, on
+  setup-critical paths; the functional pass stops at its margin (RSZ-0064)
+  with 12,426 endpoints in it. Both follow from the skew above.
+* Slack on the global-route wires within about 5% of the period, before
+  the detailed route counts as a release step.
