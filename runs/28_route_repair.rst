@@ -201,6 +201,27 @@ against -290.5 ps and 356.2 ps for run 28's own tree on the same route
 settings. A uniform wire estimate does not fix a skew that comes from
 which nets the router puts low; the trial is not taken into the flow.
 
+Detailed route
+==============
+
+The make target went on into the detailed route of this global route (8
+threads), although its slack is outside the bound for a release route. It
+is a measurement of the router on a global route with no overflow. Pin
+access took 7.4 minutes, and the first iteration 29.4 minutes::
+
+    [INFO DRT-0199]   Number of violations = 113637.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   6006      0   2052      0   1207      0    246      0     61      0     15
+    Metal Spacing      247      0   2789      0   6012      0   2111      0    241      0    108      0     32
+    Recheck             52      0  11487      0   7051      0   1665      0    383      0    135      0      8
+    Short                0      1  12718    795   4987    114   3911    108    953     53    994     22     39
+    eolKeepOut           0      0  28911      0   6893      0   6769      0   1311      0    333      0     45
+    [INFO DRT-0267] cpu time = 03:33:51, elapsed time = 00:29:21, memory = 20333.29 (MB), peak = 23253.47 (MB)
+
+Run 19's first iteration left 103,933 with 2,445 overflow in its global
+route. Most of this run's count is on M2, which the route's adjustment of
+0.2 now fills to 41% of its derated capacity.
+
 Open
 ====
 

@@ -83,7 +83,7 @@ router gives the clock layer range only to clock nets that drive no
 register: every leaf net is routed on the signal layers, mostly M2 and M3,
 while the tree was balanced for M5. That and the long leaf nets of the
 top-level registers' branch are the skew that the tree never saw, and the
-next step. The run record is `runs/28_route_repair.rst`.
+next step. The run record is `runs/28_route_repair.rst`. A detailed route of that global route, run as a measurement, left 113,637 violations after its first iteration (29.4 minutes at 8 threads), most of them on M2. `.ci/run` with an empty HOME passed on commit edc3cbe in 19 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
