@@ -157,7 +157,10 @@ ROUTE_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 63
 
 route: cts
-	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/cts_repaired.odb flow/global_route.tcl flow/repair_nets.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) clock_route --in $(FLOW_BUILD)/cts_repaired.odb flow/route_clocks.tcl flow/clock_nets.tcl flow/drc_markers.tcl \
+	  $(BACKEND_COMMON) --out $(FLOW_BUILD)/clock_routed.odb $(FLOW_BUILD)/clock_routed.spef -- $(OPENROAD) flow/route_clocks.tcl
+	@$(RUN_STAGE) global_route --in $(FLOW_BUILD)/clock_routed.odb $(FLOW_BUILD)/clock_routed.spef flow/global_route.tcl \
+	  flow/repair_nets.tcl flow/clock_nets.tcl flow/merge_spef.py $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/global_routed.odb -- env ROUTE_OVERFLOW=$(ROUTE_OVERFLOW) $(OPENROAD) flow/global_route.tcl
 	@$(RUN_STAGE) detail_route --in $(FLOW_BUILD)/global_routed.odb flow/detail_route.tcl flow/drc_markers.tcl flow/fill.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/routed.odb -- env DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/detail_route.tcl
@@ -223,7 +226,7 @@ views:
 PROBE_ODB ?= $(FLOW_BUILD)/cts_repaired.odb
 
 clock_probe:
-	@$(RUN_STAGE) clock_probe --in $(PROBE_ODB) flow/clock_probe.tcl flow/clock_route.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) clock_probe --in $(PROBE_ODB) flow/clock_probe.tcl flow/clock_route.tcl flow/clock_nets.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/clock.guide -- env PROBE_ODB=$(PROBE_ODB) PROBE_CORNERS="ss SS ff FF" PROBE_ROUTE=1 \
 	  $(OPENROAD) flow/clock_probe.tcl
 	@$(RUN_STAGE) clock_probe_tt --in $(PROBE_ODB) flow/clock_probe.tcl $(BACKEND_COMMON) -- \

@@ -6,11 +6,37 @@ set flow_corners {ss SS ff FF}
 source flow/common.tcl
 source flow/clock_report.tcl
 source flow/repair_nets.tcl
+source flow/clock_nets.tcl
 
-read_db $flow_build/cts_repaired.odb
+read_db $flow_build/clock_routed.odb
 set ::clock_tree_built 1
 read_constraints
 stage_settings
+
+# The clock nets carry their detailed routes from the clock route stage
+# (flow/route_clocks.tcl), and their extracted wires stand in for the
+# route's estimate. OpenSTA keeps only the last SPEF read for a corner, so
+# both go into one file (flow/merge_spef.py). The placement estimate is
+# made first and is the source for the nets that a repair changes (see
+# below). The electrical repair leaves the clock nets alone, since a
+# changed clock net would lose its route.
+proc read_route_parasitics {} {
+    estimate_parasitics -global_routing -spef_file $::flow_build/global_route.spef
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        set merged $::flow_build/global_route_clock_$corner.spef
+        if {[catch {exec python3 flow/merge_spef.py $::flow_build/global_route_$corner.spef \
+                $::flow_build/clock_routed.spef $merged} message]} {
+            stop_flow "merge_spef: $message"
+        }
+        puts $message
+        read_spef -corner $corner $merged
+    }
+}
+set ::repair_nets_keep [dict create]
+foreach net [clock_route_nets] {
+    dict set ::repair_nets_keep [string map {\\ {}} [$net getName]] 1
+}
 
 # ==============================================================================
 # Global route
@@ -25,22 +51,6 @@ stage_settings
 # spots over the macro channels and by the east pins, not the layers'.
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3-M7 0.1
-
-# The router drops a clock net's rule one net at a time when it meets
-# congestion, and starts its overflow iterations again after each: with
-# the rule on 1,893 nets, run 27's route was at iteration 18 of 30 after 50
-# minutes. With the rule on the trunk alone (commit f0e252c), run 28's
-# route dropped it from clk_trunk_3_net in its ninth iteration and ran all
-# ten again (37.5 minutes in all, against 22 for the same route of run 27's
-# tree). The rule is taken off every net before the route.
-set block [ord::get_db_block]
-set relaxed 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    incr relaxed
-}
-puts "\[flow\] clock rule taken off $relaxed nets"
 
 # The route must end with no overflow: detours through what is left cost
 # the clock and the long nets far more than the estimate (runs 17 to 20).
@@ -58,7 +68,7 @@ if {$failed} {
     stop_flow "global route: $message"
 }
 
-estimate_parasitics -global_routing -spef_file $flow_build/global_route.spef
+read_route_parasitics
 puts "\[flow\] after global route"
 report_worst_slack -max
 report_tns
@@ -86,13 +96,6 @@ report_clock_figures {ss ff}
 # change: only those nets are estimated again, from their Steiner trees,
 # and the router routes them once when the incremental mode ends. A SPEF
 # net that the reader does not find keeps its placement estimate.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-    read_spef -corner $corner $flow_build/global_route_$corner.spef
-}
-puts "\[flow\] route parasitics read back for the repairs"
-report_worst_slack -max
-report_worst_slack -min
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
 repair_timing -setup -max_iterations 300 -verbose
@@ -110,7 +113,7 @@ if {$failed} {
     stop_flow "global route after repair: $message"
 }
 
-estimate_parasitics -global_routing
+read_route_parasitics
 puts "\[flow\] after repair on global-route wires"
 report_worst_slack -max
 report_tns

@@ -25,13 +25,15 @@ proc repair_nets_find_pin {name} {
 
 # The nets of every pin in the slew and capacitance violator reports. A
 # violator line that does not parse, or a pin that is not found, stops the
-# stage.
+# stage. Nets named in ::repair_nets_keep (names without escapes) are
+# counted and left alone.
 proc repair_nets_violators {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -violators
     set log [utl::teeStringEnd]
     set nets [dict create]
     set pins 0
+    set kept 0
     foreach line [split $log \n] {
         if {![string match *VIOLATED* $line]} continue
         if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -45,8 +47,16 @@ proc repair_nets_violators {} {
         if {$net eq "NULL" || $net eq ""} {
             stop_flow "repair_nets: violator pin $name has no net"
         }
+        set net_name [get_full_name $net]
+        if {[info exists ::repair_nets_keep] && [dict exists $::repair_nets_keep [string map {\\ {}} $net_name]]} {
+            incr kept
+            continue
+        }
         incr pins
-        dict set nets [get_full_name $net] $net
+        dict set nets $net_name $net
+    }
+    if {$kept} {
+        puts "\[flow\] repair_nets: $kept violator pins on nets kept as they are"
     }
     return [list $pins [dict values $nets]]
 }
