@@ -906,36 +906,31 @@ of the first frame to the acceptance of the second frame's TUSER beat as
 ``FIGURE drain_cycles``. The three power runs give the activity for the power
 figures.
 
-The mutant check of the sign-off draws 50 mutants (26 of 30 and 17 of 20
-caught on the RTL of run 05, commit 83ee38b). The table below lists the ones
-that survive the bench, each with the reason it is not caught. The reasons
-were judged from the RTL and, for the pyramid reset, from 110 reset points in
-simulation.
+The mutant check of the sign-off draws 50 mutants. On the RTL of commit
+de53b00 the bench caught 26 of 30 and 18 of 20. The bench sees only the
+ports, so a mutant that leaves every output equal, or changes only power,
+survives any test. The table below lists the survivors of that draw, each
+with the reason it is not caught. ``tb/MUTANTS.rst`` gives the runs, the
+survivors of earlier draws and the d0 stamp mutant that the ``row_period``
+run now catches.
 
 =========================================  ==================================================
 Mutant                                     Why it survives
 =========================================  ==================================================
+xscale fetch data gate enable stuck at 1   the data register loads every cycle, but row
+                                           assembly reads it only at the edge after a
+                                           granted word, so only power changes
+desc tail counter reloaded every cycle     the coarse gates of desc and kp_out never close,
+                                           so only power changes
 sched close flag of d2 stuck at 0          only raises the d2 write limit, which the pass of
                                            row h - 8 already allows, and clears at frame open
-pyramid reset copy stuck at 0              every state that carries over is reloaded at the
-                                           next frame open
+pyramid reset copy stuck at 0              a stale row moves its layer's write progress only
+                                           when its write is granted in the cycle after the
+                                           next open. Simulated on a copy, that shifted the
+                                           progress but left every record and counter equal
 macro enable stuck at 1 (one macro)        extra idle reads reach no unit, so only power
                                            changes
 detector request at frame open inverted    one spurious read lands in c0 score row 3, which
                                            row 6 overwrites before it is read
-d0 word 22 stamp moved on every d0 write   drops the item later, by about one d0 row; a
-                                           frame over 1,104 pixels wide with a timed drop
-                                           would show it, which does not fit the bench's
-                                           40 s
-xscale fetch data gate enable stuck at 1   the data register then loads every cycle, but row
-                                           assembly reads it only in the cycle after a
-                                           valid load, so only power changes
-pix_in replay flag stuck at 1 in open      the term is redundant: in IDLE, TREADY rises only
-                                           while a frame may open or a beat without TUSER
-                                           waits, so no TUSER beat is taken in IDLE while
-                                           opening is barred. A SymbiYosys proof (abc pdr)
-                                           on ``pix_in`` alone showed it; the proof is not
-                                           among the project's checks. The malformed run
-                                           sends stray beats during a drain
 =========================================  ==================================================
 
