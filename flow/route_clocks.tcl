@@ -27,6 +27,27 @@ foreach net [$block getNets] {
 }
 puts "\[flow\] clock rule taken off $relaxed nets"
 
+# The split and repair stages leave some tree buffers with no load: 27 on
+# run 28's tree, 40 with the chains that end in them. Each is removed with
+# its net, a chain from its end.
+set removed 0
+while {1} {
+    set dangling {}
+    foreach net [clock_route_nets] {
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {[$iterm isOutputSignal]} { lappend dangling [list [$iterm getInst] $net] }
+    }
+    if {![llength $dangling]} break
+    foreach pair $dangling {
+        lassign $pair inst net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "\[flow\] $removed clock buffers with no load removed"
+
 estimate_parasitics -placement
 puts "\[flow\] tree on placement estimates"
 report_clock_figures {ss ff}
