@@ -633,8 +633,10 @@ trunk's included (run 28). The router gives the clock layers (M4 to M7)
 only to clock nets that drive no register; every leaf net is routed on the
 signal layers, mostly M2 and M3, which the tree's M5 estimate does not
 foresee (run 28: 211.7 ps of skew at SS after the tree's repair, 303.8 ps
-on the repaired global route). Keeping the leaf nets on the upper layers
-is open.
+on the repaired global route). The route stage therefore routes the clock
+nets alone first, globally with the signal range raised to M4 to M7 and
+then in detail, and the signal nets around their wires (run 29: 232.9 ps of
+skew at SS on the extracted clock wires, with the leaves on M4 to M7).
 
 The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock

@@ -47,6 +47,7 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 28   9b23bef     detailed placement  -40.5     -2.93        not run      not run     n/a        not read    ``28_route_repair.rst``
 28   9b23bef     repair after tree   -235.9    -21.69       -12.3        1,408       n/a        not read    ``28_route_repair.rst``
 28   1eb28bb     global route        -143.7    -60.06       -111.0       0           n/a        not read    ``28_route_repair.rst``
+29   dfee5ff     global route        -117.5    -34.52       -9.6         0           n/a        not read    ``29_clock_first.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
@@ -55,6 +56,8 @@ Run 28's second row gives the route stage's overflow on that tree with the
 layer adjustments of commit 9b23bef; its third row is the same tree
 through the route stage of commit 1eb28bb, with slack on the global-route
 wires after the repair there.
+Run 29 routes the clock nets first, by hand, from run 28's repaired tree;
+its row gives slack on the global-route wires after the repair there.
 Slack marked † is estimated from the global-route wires before any repair.
 Run 20 has two rows: variant C through the route stage's global route, and
 variant D (the committed RTL) through placement.
