@@ -129,7 +129,33 @@ The detailed route of run 29's global route was started at 14:33 with 14
 threads. It had not ended when this record was written, so no routed
 figure of run 29 exists.
 
-5 Open
+5 Worst paths
+=============
+
+The worst paths on the final global-route parasitics (merged SPEF) fall in
+two classes: the row guard's drop flags into the entries of ``nms`` queue 0
+(``entry_q``), and the detector's column shift register (``column_q``). The
+worst one::
+
+    Startpoint: u_linebuf/u_row_guard/drop_cq[0]$_SDFF_PP0_
+    Endpoint: u_nms/g_queue[0].u_queue.entry_q[148]$_DFFE_PP_
+                          866.1  866.1   clock network delay (propagated)
+         9   12.0   37.0   44.3  980.4 v u_nms/_14569_/Y (OR2x4_ASAP7_75t_SL)
+        90   88.5   23.0   39.2 1019.5 v u_nms/wire3300/Y (BUFx16f_ASAP7_75t_SL)
+         2    4.8  152.6  265.2 1284.7 ^ u_nms/_14571_/Y (NAND2x2_ASAP7_75t_SL)
+        33   36.5   74.2   34.3 1485.9 ^ u_nms/wire1229/Y (BUFx6f_ASAP7_75t_SL)
+        13   13.2   33.8   34.0 1749.0 ^ u_nms/load_slew1218/Y (BUFx6f_ASAP7_75t_L)
+                          676.5 1676.5   clock network delay (propagated)
+                          46.2 1692.7   clock reconvergence pessimism
+                               -117.5   slack (VIOLATED)
+
+The launch clock is 190 ps later than the capture clock, less 46 ps of
+reconvergence, and the data runs through a 90-load buffer, a NAND whose
+output wire takes 265 ps, and a chain of six repair buffers that fan the
+enable out to the queue's entries. The skew between the ``linebuf`` and
+``nms`` branches and that fan-out are the next fixes; neither is made here.
+
+6 Open
 ======
 
 * Slack on the global-route wires within about 5% of the period: the
