@@ -126,8 +126,23 @@ and a bench run shared the machine. No two detailed routes of this design
 can run side by side in 48 GB.
 
 The detailed route of run 29's global route was started at 14:33 with 14
-threads. It had not ended when this record was written, so no routed
-figure of run 29 exists.
+threads. Its first iteration took 43 minutes, including 4.9 of pin access,
+and left 2.4 times the violations of run 28's (113,637), most of them on
+M2 to M4::
+
+    [INFO DRT-0199]   Number of violations = 277028.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0  58984   2632  17923    318  23902    244   3685     75   4724     14     38
+    eolKeepOut           0  50539      0  16788      0  18727      0   4193      0   1136      0     99
+    EOL                  0  11421      0   4682      0   2815      0    652      0    166      0     30
+    Recheck             54  11749      0   6985      0   1648      0    359      0     79      0      6
+
+The cause is not found. One candidate shows in the stage's log: after the
+repair, the route's SPEF held 1,288 clock nets, so the incremental route
+gave guides to clock nets that already had wires, and the detailed router
+may route those nets again over their own wires. The route was still
+running when this record was written, so the clock-first start is not yet
+shown to be a better start for the detailed route.
 
 5 Worst paths
 =============
@@ -162,6 +177,8 @@ enable out to the queue's entries. The skew between the ``linebuf`` and
   worst paths and the 45 slew pins of ``u_nms`` are not yet analysed.
 * Banks 1 and 2 clocked less than 40 ps early at FF, and 50 port registers
   more than 50 ps off the mean at SS, on the extracted clock wires.
+* The first detailed-route iteration of run 29 left 277,028 violations,
+  against 113,637 for run 28; the cause is open.
 * Run 29's clock route and global route were made by hand. ``make route``
   with the committed stages (clock route, global route, detailed route,
   ECO) has not run.

@@ -90,9 +90,10 @@ route's estimate with the extracted clock wires, since OpenSTA keeps only
 the last SPEF read for a corner. After its repair on the global-route
 wires run 29 reads -117.5 ps (-34.5 ns) of setup, -9.6 ps of hold and
 232.9 ps of skew at SS, with no overflow. The worst slack is still outside
-the bound of about 5% of the period for a release detailed route. Run 29's
-detailed route had not ended when these figures were written, and
-`make route` with the committed stages has not run. `.ci/run` with an empty
+the bound of about 5% of the period for a release detailed route. The first
+iteration of run 29's detailed route left 277,028 violations, against
+113,637 on run 28's route, for a cause not yet found, and `make route`
+with the committed stages has not run. `.ci/run` with an empty
 HOME passed on commit 84e9a95 in 20 minutes; later commits change only the
 route stages and documents.
 
