@@ -126,7 +126,8 @@ and a bench run shared the machine. No two detailed routes of this design
 can run side by side in 48 GB.
 
 The detailed route of run 29's global route was started at 14:33 with 14
-threads. Its first iteration took 43 minutes, including 4.9 of pin access,
+threads. Its first iteration took 36.0 minutes (peak 24.1 GB) after 4.9
+of pin access and 1 of track assignment,
 and left 2.4 times the violations of run 28's (113,637), most of them on
 M2 to M4::
 
