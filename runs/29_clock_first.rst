@@ -138,12 +138,16 @@ M2 to M4::
     EOL                  0  11421      0   4682      0   2815      0    652      0    166      0     30
     Recheck             54  11749      0   6985      0   1648      0    359      0     79      0      6
 
-The cause is not found. One candidate shows in the stage's log: after the
-repair, the route's SPEF held 1,288 clock nets, so the incremental route
-gave guides to clock nets that already had wires, and the detailed router
-may route those nets again over their own wires. The route was still
-running when this record was written, so the clock-first start is not yet
-shown to be a better start for the detailed route.
+The stage did not keep the clock wires to its end. Right after the global
+route every routed clock net still had its wire (3,357), but in the
+stage's ``global_routed.odb`` only 131 of the 3,384 clock nets do, while
+3,357 have guides; after the repair the route's SPEF also held 1,288 clock
+nets. So the detailed route routed almost the whole tree again from its
+guides, over tracks that the signal route had left to the clock wires.
+Which step after the global route removes the wires (the repairs, the
+legalization or the end of the incremental route) is not yet found. Until
+it is, the clock-first start is not a better start for the detailed
+route. The route was still running when this record was written.
 
 5 Worst paths
 =============
@@ -179,7 +183,8 @@ enable out to the queue's entries. The skew between the ``linebuf`` and
 * Banks 1 and 2 clocked less than 40 ps early at FF, and 50 port registers
   more than 50 ps off the mean at SS, on the extracted clock wires.
 * The first detailed-route iteration of run 29 left 277,028 violations,
-  against 113,637 for run 28; the cause is open.
+  against 113,637 for run 28: the global route stage loses the wires of
+  all but 131 clock nets after its route, at a step not yet found.
 * Run 29's clock route and global route were made by hand. ``make route``
   with the committed stages (clock route, global route, detailed route,
   ECO) has not run.
