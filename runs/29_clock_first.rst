@@ -144,8 +144,10 @@ stage's ``global_routed.odb`` only 131 of the 3,384 clock nets do, while
 3,357 have guides; after the repair the route's SPEF also held 1,288 clock
 nets. So the detailed route routed almost the whole tree again from its
 guides, over tracks that the signal route had left to the clock wires.
-Which step after the global route removes the wires (the repairs, the
-legalization or the end of the incremental route) is not yet found. Until
+The first pass of section 3 counted them: 3,357 clock nets with wires
+before the incremental mode started and 141 after it ended, so the wires
+go between those points (two legalizations, the repairs and the
+incremental route); the step itself is not yet found. Until
 it is, the clock-first start is not a better start for the detailed
 route. The route was still running when this record was written.
 
