@@ -146,10 +146,14 @@ nets. So the detailed route routed almost the whole tree again from its
 guides, over tracks that the signal route had left to the clock wires.
 The first pass of section 3 counted them: 3,357 clock nets with wires
 before the incremental mode started and 141 after it ended, so the wires
-go between those points (two legalizations, the repairs and the
-incremental route); the step itself is not yet found. Until
+go between those points. A second run of the stage on the same database
+(14 threads, with a count after each step) found the step: every clock
+wire survives the electrical, setup and hold repairs and the legalization
+(3,357), and ``global_route -end_incremental`` leaves 131. The end of the
+incremental mode destroys the wires of the clock nets it routes again. Until
 it is, the clock-first start is not a better start for the detailed
-route. The route was still running when this record was written.
+route. The detailed route was stopped at 15:23, in its second iteration
+(261,534 violations at 20%).
 
 5 Worst paths
 =============
@@ -185,8 +189,9 @@ enable out to the queue's entries. The skew between the ``linebuf`` and
 * Banks 1 and 2 clocked less than 40 ps early at FF, and 50 port registers
   more than 50 ps off the mean at SS, on the extracted clock wires.
 * The first detailed-route iteration of run 29 left 277,028 violations,
-  against 113,637 for run 28: the global route stage loses the wires of
-  all but 131 clock nets after its route, at a step not yet found.
+  against 113,637 for run 28: ``global_route -end_incremental`` in the
+  global route stage destroys the wires of all but 131 clock nets, which
+  the detailed route then routes again from their guides.
 * Run 29's clock route and global route were made by hand. ``make route``
   with the committed stages (clock route, global route, detailed route,
   ECO) has not run.

@@ -93,8 +93,8 @@ wires run 29 reads -117.5 ps (-34.5 ns) of setup, -9.6 ps of hold and
 the bound of about 5% of the period for a release detailed route. The first
 iteration of run 29's detailed route left 277,028 violations, against
 113,637 on run 28's route: the stage's database keeps the wires of only
-131 of the 3,384 clock nets, lost at a step after the route that is not
-yet found, and `make route`
+131 of the 3,384 clock nets, whose wires the end of the router's
+incremental mode (after the repairs) destroys, and `make route`
 with the committed stages has not run. `.ci/run` with an empty
 HOME passed on commit 84e9a95 in 20 minutes; later commits change only the
 route stages and documents.
