@@ -36,3 +36,12 @@ proc clock_route_nets {} {
     }
     return $nets
 }
+
+# The clock nets that carry detailed-route wires
+proc clock_wired_nets {} {
+    set wired {}
+    foreach net [clock_route_nets] {
+        if {[$net getWire] ne "NULL"} { lappend wired $net }
+    }
+    return $wired
+}

@@ -96,6 +96,39 @@ report_clock_figures {ss ff}
 # change: only those nets are estimated again, from their Steiner trees,
 # and the router routes them once when the incremental mode ends. A SPEF
 # net that the reader does not find keeps its placement estimate.
+#
+# A net that the router sees change inside the incremental mode is routed
+# again when the mode ends, and loses its wires: in run 29, moves by the
+# legalizer and flop resizing left 131 of 3,357 routed clock nets with
+# their wires, and the detailed route then put the tree back over tracks
+# that the signal route had left to it (277,028 violations after its
+# first iteration, against 113,637 in run 28). Every cell on a clock net
+# is therefore locked in place for the repair, and the sequential cells
+# may not be resized; both are released after it. The count after the
+# incremental route checks that no routed clock net lost its wires.
+set clock_cells [dict create]
+foreach net [clock_route_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $clock_cells [$inst getId]]} {
+            dict set clock_cells [$inst getId] [list $inst [$inst getPlacementStatus]]
+        }
+    }
+}
+set locked 0
+dict for {id entry} $clock_cells {
+    lassign $entry inst status
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "\[flow\] locked $locked of [dict size $clock_cells] cells on clock nets for the repair"
+set sequential_cells [get_lib_cells */SDFH*]
+set_dont_use $sequential_cells
+set clock_wires_before [clock_wired_nets]
+puts "\[flow\] [llength $clock_wires_before] clock nets with wires before the repair"
+
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
 repair_timing -setup -max_iterations 300 -verbose
@@ -111,6 +144,22 @@ if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
 }
 if {$failed} {
     stop_flow "global route after repair: $message"
+}
+
+dict for {id entry} $clock_cells {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+unset_dont_use $sequential_cells
+set clock_wires_after [clock_wired_nets]
+set lost {}
+foreach net $clock_wires_before {
+    if {[$net getWire] eq "NULL"} { lappend lost [$net getName] }
+}
+puts "\[flow\] [llength $clock_wires_after] clock nets with wires after the repair, [llength $lost] lost"
+if {[llength $lost]} {
+    write_db $flow_build/global_routed_lost_clock.odb
+    stop_flow "global route after repair: [llength $lost] clock nets lost their wires, first [lrange $lost 0 9]"
 }
 
 read_route_parasitics
