@@ -97,21 +97,25 @@ report_clock_figures {ss ff}
 # and the router routes them once when the incremental mode ends. A SPEF
 # net that the reader does not find keeps its placement estimate.
 #
-# A net that the router sees change inside the incremental mode is routed
-# again when the mode ends, and loses its wires: in run 29, moves by the
-# legalizer and flop resizing left 131 of 3,357 routed clock nets with
-# their wires, and the detailed route then put the tree back over tracks
-# that the signal route had left to it (277,028 violations after its
-# first iteration, against 113,637 in run 28). Every cell on a clock net
-# is therefore locked in place for the repair, and the sequential cells
-# may not be resized; both are released after it. The count after the
-# incremental route checks that no routed clock net lost its wires.
+# The incremental route destroys the wires of the routed clock nets: run
+# 29 kept 131 of 3,357 through it, and the detailed route then put the
+# tree back over tracks that the signal route had left to it (277,028
+# violations after its first iteration, against 113,637 in run 28). With
+# every cell on a clock net locked and no flop resized, a trial on run
+# 29's database still lost 2,660: the router sets its incremental mode up
+# afresh when the block holds detailed routes, the likely cause. The clock wires are
+# therefore detached from their nets for the repair and attached again
+# after it, and the cells on clock nets stay where their wires reach them:
+# they are locked, and the flops may not be resized; both are released
+# after the repair. The count after it checks that no routed clock net
+# lost its wires.
 set clock_cells [dict create]
 foreach net [clock_route_nets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![dict exists $clock_cells [$inst getId]]} {
-            dict set clock_cells [$inst getId] [list $inst [$inst getPlacementStatus]]
+            dict set clock_cells [$inst getId] [list $inst [$inst getPlacementStatus] \
+                [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
         }
     }
 }
@@ -128,6 +132,12 @@ set sequential_cells [get_lib_cells */SDFH*]
 set_dont_use $sequential_cells
 set clock_wires_before [clock_wired_nets]
 puts "\[flow\] [llength $clock_wires_before] clock nets with wires before the repair"
+set detached {}
+foreach net $clock_wires_before {
+    set wire [$net getWire]
+    $wire detach
+    lappend detached $net $wire
+}
 
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
@@ -146,9 +156,23 @@ if {$failed} {
     stop_flow "global route after repair: $message"
 }
 
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+}
+set changed {}
 dict for {id entry} $clock_cells {
-    lassign $entry inst status
+    lassign $entry inst status location orient master
     $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient
+            || [[$inst getMaster] getName] ne $master} {
+        lappend changed [$inst getName]
+    }
+}
+if {[llength $changed]} {
+    stop_flow "global route after repair: [llength $changed] cells on clock nets moved or changed, first [lrange $changed 0 9]"
 }
 unset_dont_use $sequential_cells
 set clock_wires_after [clock_wired_nets]
