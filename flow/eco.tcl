@@ -253,7 +253,31 @@ dict for {name state} [cell_states] {
 }
 puts "\[flow\] ECO: $changed cells new, resized or moved, $rerouted nets to route again"
 
+# In a trial of the global route stage on run 29's database, the end of the
+# incremental route destroyed the wires of 2,660 clock nets none of whose
+# cells had changed, so the
+# wires of every net that keeps its pins are detached from their nets while
+# it runs and attached again after it (as in flow/global_route.tcl).
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $wire detach
+    lappend detached $net $wire
+}
 global_route -end_incremental -congestion_report_file $flow_build/congestion_eco.rpt
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+}
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unwired }
+}
+puts "\[flow\] ECO: [expr {[llength $detached] / 2}] wires kept through the incremental route, $unwired nets without wires to route"
 
 # ==============================================================================
 # Reroute
