@@ -255,9 +255,9 @@ puts "\[flow\] ECO: $changed cells new, resized or moved, $rerouted nets to rout
 
 # In a trial of the global route stage on run 29's database, the end of the
 # incremental route destroyed the wires of 2,660 clock nets none of whose
-# cells had changed, so the
-# wires of every net that keeps its pins are detached from their nets while
-# it runs and attached again after it (as in flow/global_route.tcl).
+# cells had changed. The wires of every net that keeps its pins are
+# therefore detached from their nets while it runs and attached again
+# after it (as in flow/global_route.tcl).
 set detached {}
 foreach net [$block getNets] {
     set wire [$net getWire]
