@@ -102,9 +102,9 @@ report_clock_figures {ss ff}
 # tree back over tracks that the signal route had left to it (277,028
 # violations after its first iteration, against 113,637 in run 28). With
 # every cell on a clock net locked and no flop resized, a trial on run
-# 29's database still lost 2,660. The router sets its incremental mode up
-# afresh when the block holds detailed routes, which is the likely cause.
-# The clock wires are therefore detached from their nets for the repair and attached again
+# 29's database still lost 2,660: the router sets its incremental mode up
+# afresh when the block holds detailed routes, the likely cause. The clock wires are
+# therefore detached from their nets for the repair and attached again
 # after it, and the cells on clock nets stay where their wires reach them:
 # they are locked, and the flops may not be resized; both are released
 # after the repair. The count after it checks that no routed clock net
