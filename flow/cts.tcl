@@ -463,6 +463,14 @@ proc distance_to {inst point} {
 set sram_passes 3
 for {set pass 0} {$pass < $sram_passes} {incr pass} {
     set taps [tap_arrivals $clk_root ff]
+    # No branch feeds from another SRAM's branch. Run 28's tree hung banks 6
+    # and 8 on the branches of banks 5 and 7, and in the gated trial (make
+    # sram_gate_trial) banks 6 and 7 took each other's branch in the same
+    # pass, a loop with no clock arrival that stopped the stage.
+    set branch_nets {}
+    dict for {sram_name branch_buffer_inst} $sram_buffers {
+        lappend branch_nets [[$branch_buffer_inst findITerm Y] getNet]
+    }
     foreach entry $sram_sinks {
         lassign $entry inst gate sink
         set name  [$inst getName]
@@ -483,7 +491,7 @@ for {set pass 0} {$pass < $sram_passes} {incr pass} {
         foreach tap $taps {
             lassign $tap driver tap_net time
             if {$time > $target} continue
-            if {[dict exists $sram_buffers $name] && $tap_net eq [[[dict get $sram_buffers $name] findITerm Y] getNet]} continue
+            if {$tap_net in $branch_nets} continue
             set cost [expr {2.0 * ($target - $time) + [distance_to $driver $point]}]
             if {$best_cost eq "" || $cost < $best_cost} {
                 set best      [list $driver $tap_net $time]
