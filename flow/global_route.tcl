@@ -102,13 +102,13 @@ report_clock_figures {ss ff}
 # tree back over tracks that the signal route had left to it (277,028
 # violations after its first iteration, against 113,637 in run 28). With
 # every cell on a clock net locked and no flop resized, a trial on run
-# 29's database still lost 2,660: the router sets its incremental mode up
-# afresh when the block holds detailed routes, the likely cause. The clock wires are
-# therefore detached from their nets for the repair and attached again
-# after it, and the cells on clock nets stay where their wires reach them:
-# they are locked, and the flops may not be resized; both are released
-# after the repair. The count after it checks that no routed clock net
-# lost its wires.
+# 29's database still lost 2,660. The clock wires are therefore detached
+# from their nets while the incremental mode ends and attached again after
+# it. Detached for the whole mode, they stopped the setup repair on a net
+# that the router did not hold (GRT-0013, run 30's first pass). The cells
+# on clock nets stay where their wires reach them: they are locked, and
+# the flops may not be resized, until the mode has ended. The count after
+# it checks that no routed clock net lost its wires.
 set clock_cells [dict create]
 foreach net [clock_route_nets] {
     foreach iterm [$net getITerms] {
@@ -132,12 +132,6 @@ set sequential_cells [get_lib_cells */SDFH*]
 set_dont_use $sequential_cells
 set clock_wires_before [clock_wired_nets]
 puts "\[flow\] [llength $clock_wires_before] clock nets with wires before the repair"
-set detached {}
-foreach net $clock_wires_before {
-    set wire [$net getWire]
-    $wire detach
-    lappend detached $net $wire
-}
 
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
@@ -145,6 +139,12 @@ repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -verbose
 legalize
+set detached {}
+foreach net $clock_wires_before {
+    set wire [$net getWire]
+    $wire detach
+    lappend detached $net $wire
+}
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
     set failed [catch {global_route -end_incremental -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $flow_build/congestion_repair.rpt} message]
