@@ -213,7 +213,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Setup at SS, bounded
-repair_timing -setup -max_iterations 200 -verbose
+# No buffer removal, which stops the router on a net made by the repair
+# above (GRT-0013, see flow/global_route.tcl)
+repair_timing -setup -max_iterations 200 -skip_buffer_removal -verbose
 
 # Hold at FF, with the HB delay cells allowed as in the tree stage
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]

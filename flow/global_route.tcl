@@ -135,7 +135,11 @@ puts "\[flow\] [llength $clock_wires_before] clock nets with wires before the re
 
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
-repair_timing -setup -max_iterations 300 -verbose
+# A buffer removed by the setup repair merges its nets, and the router
+# stops (GRT-0013) when one of them was made by the electrical repair in
+# the same incremental mode: run 30's first two passes stopped so at
+# iteration 1,314, at -50.2 ps.
+repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -verbose
 legalize
