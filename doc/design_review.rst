@@ -76,9 +76,12 @@ A6     low       the macro holds its output while its clock is       bank assert
 A7     low       shift register kept, its 2.5 mW counted in          ``make power_check`` (not run)
                  section 8 (estimate)
 A8     low       closed-gate checks on the free clock at the top     every bench run
-A9     low       open: a drop in flight for an ``xscale`` item that  not covered; ``desc``
-                 has finished can abort the next candidate (window   ``claim_lost`` branch not reached
-                 of 6 cycles with ``GUARD_DELAY`` 6)                 by the bench
+A9     low       open: a drop in flight for an ``xscale`` item that  run ``stalls`` on ``drop_window``
+                 has finished can abort the next candidate (window   (extra bench entry), which reaches
+                 of 6 cycles with ``GUARD_DELAY`` 6)                 the window twice and the ``desc``
+                                                                     ``claim_lost`` branch once; the
+                                                                     lost candidates do not show at the
+                                                                     ports
 =====  ========  ==================================================  ==================================
 
 3 Cases
@@ -206,5 +209,12 @@ The row guard now selects a stamp in two cycles, so a holder's drop reaches
 (``GUARD_DELAY``) before a claim counts as kept. ``xscale`` has no settle
 count after it finishes an item, so a drop already on its way for that item
 can abort the next candidate, which is then lost. The window was five cycles
-before the change and is six now. No bench run aims at this,
-and the ``claim_lost`` branch of ``desc`` is not reached by the bench.
+before the change and is six now.
+
+The ``stalls`` run on the ``drop_window`` case aims at this window. A probe
+outside the repository saw two drops reach ``xscale`` after their items had
+ended, each of which aborted the next candidate, and one claim lost in
+``desc``. The run passes, because each stale drop is counted as a late
+candidate and the testbench checks that count only as a bound, so the loss
+cannot be seen at the ports. The case note in ``tests/cases/drop_window``
+gives the cycles and the candidates.

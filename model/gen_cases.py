@@ -238,6 +238,15 @@ def dense_case(seed):
     return case
 
 
+def drop_window_case(seed):
+    # The texture seed is one whose stalls run (seed 3) sends a late drop
+    # just after xscale ends an item and while the desc claim window is open
+    case = Case("drop_window", "random texture for late drops that meet "
+                "the guard's delay in xscale and desc", sparse=False)
+    case.add_frame(render(texture(160, 120, seed), []), thresholds_of(15))
+    return case
+
+
 def cap_case(seed):
     case = Case("cap", "more keypoints than KP_CAP = 3")
     for frame in range(2):
@@ -454,6 +463,7 @@ CASES = {
     "row_period":   (row_period_case, 801),
     "row_period_narrow": (row_period_narrow_case, 801),
     "idle_gap":     (idle_gap_case, 901),
+    "drop_window":  (drop_window_case, 1436),
 }
 
 
