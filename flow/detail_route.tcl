@@ -14,12 +14,15 @@ stage_settings
 # ==============================================================================
 
 # The router's own limit of 64 iterations, unless DROUTE_END_ITER sets
-# fewer for a measurement. It counts from iteration 0.
+# fewer for a measurement. It counts from iteration 0. A marker report is
+# written after every iteration, so that a route stopped before its end
+# still shows where its violations lie.
 set drc_report $flow_build/route_drc.rpt
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 63}]
 detailed_route \
     -output_drc $drc_report \
     -droute_end_iter $end_iteration \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 # Saved before fill, so that a failure after the router keeps its result
