@@ -135,14 +135,76 @@ corner), so they keep their estimate.
 4 Detailed route
 ================
 
-DRSUMMARY
+The detailed route (8 threads) started at 19:15 with every clock net
+routed. Pin access took 7.8 minutes and the first iteration 53.7 minutes
+(peak 23.3 GB), and it left 258,496 violations::
 
-5 ECO
-=====
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   4448      0   3251      0    574      0    100      0
+    EOL                  0  10842      0   4273      0   2842      0    575      0    151      0     16
+    Metal Spacing      274   6638      0   8722      0   4582      0    551      0    282      0     35
+    Recheck             65  10895      0   6714      0   2111      0    478      0    127      0      9
+    Short                0  54117   2169  15480    251  24579    278   2156     90   4580     12     21
+    eolKeepOut           0  47725      0  15311      0  18571      0   3524      0   1015      0     54
 
-ECOSUMMARY
+This is within 7% of run 29's 277,028, layer by layer, although run 29
+had lost almost every clock wire and this run kept all of them. The lost
+wires were therefore not the cause of run 29's count. Against run 28's
+113,637, where the clock nets were routed together with the signal nets,
+shorts rise 4.2 times on M2, 6.3 times on M4 and 4.6 times on M6, the
+layers that hold the clock's wires and its pin connections. Whether the
+signal global route counts the clock wires' tracks correctly has not been
+measured. The stage now writes a marker report after every iteration, so
+that the next run shows where the violations lie.
+
+DRSTATUS
+
+5 Checks beside the route
+=========================
+
+``make sram_gate_trial`` (run 28's stitched database, 4 threads) first
+stopped in the tree stage::
+
+    Error: cts.tcl, 530 can't use empty string as operand of "-"
+
+Banks 6 and 7 had each taken the other's SRAM branch as their tap in the
+same pass. Behind a macro clock gate the branch net drives the gate, so it
+is a tap, and the two branches formed a loop with no clock arrival. Run
+28's ungated tree had also hung banks 6 and 8 on the branches of banks 5
+and 7. The tree stage now feeds no branch from another SRAM's branch
+(commit 551950d), and the trial passes, with every gated bank 40.8 to
+63.4 ps early at FF on placement estimates::
+
+    [flow] 10 SRAM clock sinks taken off the tree, 10 behind a clock gate of their own
+    PASS  sram_gate_trial
+
+The change moves banks 6 and 8 off their chains in the next tree; run 30's
+tree is run 28's and does not have it.
+
+The bench gained the ``drop_window`` case (finding A9), run as an extra
+entry of the ``stalls`` test. A probe outside the repository saw it reach
+the window twice and the ``claim_lost`` branch of ``desc`` once; the run
+passes, and the aborted candidates do not show at the ports. ``.ci/run``
+with an empty HOME passed on commit f58760e in 24.1 minutes, beside the
+detailed route.
 
 6 Open
 ======
 
-OPENSUMMARY
+* The detailed route to no violations, the ECO stage (never run) and every
+  sign-off class. At 54 minutes for the first iteration with 8 threads, a
+  full detailed route does not fit in one working session beside the
+  other stages and a sign-off run.
+* The cause of the doubled violation count of the clock-first route.
+* Setup on the global-route wires, -156.9 ps against the bound of about
+  50 ps. The worst endpoints are again the entries of the ``nms`` queues
+  (``u_nms/g_queue[2].u_queue.entry_q[211]``), whose causes run 29 names:
+  skew between the ``linebuf`` and ``nms`` branches, and the drop-flag
+  fan-out.
+* The clock figures: 234.8 ps of skew at SS, 47 port registers more than
+  50 ps off the mean at SS (4 at FF), and banks 1 and 2 38.5 and 39.2 ps
+  early at FF in the flow's report, under the 40 ps of the plan.
+* One cloned clock gate's nets keep their estimate in the merged SPEF.
+
+The picture (``images/30_global_routed.png``) shows the cell outlines of
+the global-route stage's database.

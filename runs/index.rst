@@ -48,6 +48,7 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 28   9b23bef     repair after tree   -235.9    -21.69       -12.3        1,408       n/a        not read    ``28_route_repair.rst``
 28   1eb28bb     global route        -143.7    -60.06       -111.0       0           n/a        not read    ``28_route_repair.rst``
 29   dfee5ff     global route        -117.5    -34.52       -9.6         0           n/a        not read    ``29_clock_first.rst``
+30   eae8e3a     detailed route (1)  -156.9    -40.93       -8.7         0           258,496 ‡  not read    ``30_clock_kept.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database
@@ -56,6 +57,10 @@ Run 28's second row gives the route stage's overflow on that tree with the
 layer adjustments of commit 9b23bef; its third row is the same tree
 through the route stage of commit 1eb28bb, with slack on the global-route
 wires after the repair there.
+Run 30 is ``make route`` from run 28's repaired tree with the clock wires
+kept through the repair; its slack is on the global-route wires after the
+repair, and its DRC figure (‡) is the router's count after the first
+detailed-route iteration.
 Run 29 routes the clock nets first, by hand, from run 28's repaired tree;
 its row gives slack on the global-route wires after the repair there.
 Slack marked † is estimated from the global-route wires before any repair.
