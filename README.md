@@ -52,7 +52,9 @@ sections 4.2, 4.4 and 6.1, review findings A1 to A8):
 
 `make bench` passes on the RTL of this commit (16 of 16 bench items, 12 runs
 with `idle_gap` after `cap`, coverage 98.7% of lines and 97.9% of branches,
-mutants 26 of 30 and 18 of 20). Throughput stays at 516 pixels per 1000
+mutants 26 of 30 and 18 of 20). A thirteenth run, `stalls` on the
+`drop_window` case, is an extra bench entry that aims at finding A9; it
+passes, and the candidates that the finding loses do not show at the ports. Throughput stays at 516 pixels per 1000
 cycles with a drain of 8,285 cycles. The longest held c0 row is 2,531
 cycles against a limit of 2,539.
 
@@ -81,29 +83,34 @@ On the repaired global route of run 28 (no overflow) the design read
 skew at SS against 211.7 ps estimated after the tree. The router gives the
 clock layer range only to clock nets that drive no register, so every leaf
 net took the signal layers, mostly M2 and M3, while the tree was balanced
-for M5. Run 29 (`runs/29_clock_first.rst`, by hand from run 28's repaired
-tree) routes the clock nets alone first, globally with the leaves on M4 to
-M7 and then in detail (clean after four iterations), and the signal nets
-around their wires. The route stage of `make route` now does the same
-(`flow/route_clocks.tcl`), and times the route on one SPEF that merges the
-route's estimate with the extracted clock wires, since OpenSTA keeps only
-the last SPEF read for a corner. After its repair on the global-route
-wires run 29 reads -117.5 ps (-34.5 ns) of setup, -9.6 ps of hold and
-232.9 ps of skew at SS, with no overflow. The worst slack is still outside
-the bound of about 5% of the period for a release detailed route. The first
-iteration of run 29's detailed route left 277,028 violations, against
-113,637 on run 28's route: the stage's database keeps the wires of only
-131 of the 3,384 clock nets, whose wires the end of the router's
-incremental mode (after the repairs) destroys, and `make route`
-with the committed stages has not run. `.ci/run` with an empty
-HOME passed on commit 84e9a95 in 20 minutes; later commits change only the
-route stages and documents.
+for M5. The route stage of `make route` therefore routes the clock nets
+alone first, globally with the leaves on M4 to M7 and then in detail
+(`flow/route_clocks.tcl`, run 29), and routes the signal nets around their
+wires. It times the route on one SPEF per corner that merges the route's
+estimate with the extracted clock wires, since OpenSTA keeps only the last
+SPEF read for a corner.
+
+Run 30 (`runs/30_clock_kept.rst`) is `make route` with these stages from
+run 28's repaired tree. The end of the router's incremental mode had
+destroyed the clock wires in run 29 (131 of 3,357 kept); the stage now
+detaches them while the mode ends, keeps the cells on clock nets in place
+through the repair, and checks that every routed clock net still has its
+wires (3,344 of 3,344 in run 30). The setup repair runs without buffer
+removal, which had stopped the router (GRT-0013). On the repaired global
+route run 30 reads -156.9 ps (-40.9 ns) of setup, -8.7 ps of hold and
+234.8 ps of clock skew at SS, with no overflow. Its first detailed-route
+iteration took 54 minutes and left 258,496 violations, as run 29's did
+(277,028), against 113,637 in run 28, where the clock was routed with the
+signal nets. The extra shorts lie on M2, M4 and M6, the layers of the clock
+wires and their pin connections; the cause is open. No later database has
+been routed to the end, so every sign-off figure is still run 19's.
+`.ci/run` with an empty HOME passed on commit f58760e in 24 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF ; run 27: -52.4 ps, -2.64 ns after placement, -228.9 ps, -13.6 ns after the tree and its repair (estimated parasitics); run 28: -40.5 ps, -2.93 ns after placement, -235.9 ps, -21.7 ns after the tree and its repair (estimated parasitics), -143.7 ps, -60.1 ns after repair on the global-route wires; run 29 (clock nets routed first): -117.5 ps, -34.5 ns after repair on the global-route wires | run 19, `make final_timing`, full `signoff run`; runs 27 to 29 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated ; run 27: 170.3 ps at SS and 124.1 ps at FF estimated, SRAMs 55.4 to 68.0 ps early at FF, 3 port registers over 50 ps (worst 61.6 ps), 108 clock pins over 60 ps at TT before the clock split stage, which left none on a copy of the tree; run 28: 164.9 ps at SS after the tree, 211.7 ps after its repair, 303.8 ps on the repaired global route; SRAMs 48.9 to 72.7 ps early at FF after the tree, 39.8 to 132.6 ps on the repaired global route; 57 port registers over 50 ps at SS after the repair (worst 95.1 ps); worst clock pin 48.6 ps after the clock split; run 29 (clock nets routed first, extracted): 232.9 ps at SS and 154.8 ps at FF, SRAMs 37.8 to 71.6 ps early at FF (banks 1 and 2 under 40 ps), 50 port registers over 50 ps at SS (worst 97.1 ps) | runs 19, 27, 28 and 29 |
-| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted; run 28: -12.3 ps after the tree and its repair, -111.0 ps after repair on the global-route wires; run 29: -9.6 ps after repair on the global-route wires | run 19, `make final_timing`; runs 28 and 29 |
+| Core clock at SS | 1.0 GHz, no negative slack | WNS -103.9 ps, TNS -9.15 ns after placement; -68.2 ps, -3.64 ns after the tree and its repair (estimated parasitics); -529.8 ps, -462.4 ns routed, extracted; sign-off -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF ; run 27: -52.4 ps, -2.64 ns after placement, -228.9 ps, -13.6 ns after the tree and its repair (estimated parasitics); run 28: -40.5 ps, -2.93 ns after placement, -235.9 ps, -21.7 ns after the tree and its repair (estimated parasitics), -143.7 ps, -60.1 ns after repair on the global-route wires; run 29 (clock nets routed first): -117.5 ps, -34.5 ns after repair on the global-route wires; run 30 (clock wires kept): -156.9 ps, -40.9 ns after repair on the global-route wires | run 19, `make final_timing`, full `signoff run`; runs 27 to 30 |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | skew 142.9 ps at SS, 117.6 ps at FF estimated, 321.0 and 297.8 ps routed; SRAMs 50.7 to 80.5 ps early at FF estimated, banks 0, 1, 2, 3 and 8 late by 9 to 48 ps routed (flow clock report; the own check gives only bank 4 short, at 16.1 ps); one port register 31.0 ps off at FF estimated ; run 27: 170.3 ps at SS and 124.1 ps at FF estimated, SRAMs 55.4 to 68.0 ps early at FF, 3 port registers over 50 ps (worst 61.6 ps), 108 clock pins over 60 ps at TT before the clock split stage, which left none on a copy of the tree; run 28: 164.9 ps at SS after the tree, 211.7 ps after its repair, 303.8 ps on the repaired global route; SRAMs 48.9 to 72.7 ps early at FF after the tree, 39.8 to 132.6 ps on the repaired global route; 57 port registers over 50 ps at SS after the repair (worst 95.1 ps); worst clock pin 48.6 ps after the clock split; run 29 (clock nets routed first, extracted): 232.9 ps at SS and 154.8 ps at FF, SRAMs 37.8 to 71.6 ps early at FF (banks 1 and 2 under 40 ps), 50 port registers over 50 ps at SS (worst 97.1 ps); run 30 (same tree, 40 load-less buffers removed): 234.8 ps at SS and 156.1 ps at FF, SRAMs 38.5 to 70.3 ps early at FF in the flow's report (banks 1 and 2 under 40 ps), 47 port registers over 50 ps at SS (worst 97.8 ps) | runs 19, 27 to 30 |
+| Hold at FF | no negative slack | -52.7 ps after repair (estimated parasitics), -176.3 ps routed, extracted; run 28: -12.3 ps after the tree and its repair, -111.0 ps after repair on the global-route wires; run 29: -9.6 ps, run 30: -8.7 ps after repair on the global-route wires | run 19, `make final_timing`; runs 28 to 30 |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
@@ -118,8 +125,8 @@ route stages and documents.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree | `signoff run --only crossings` |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | run 29 (commit dfee5ff, clock nets routed first): none, 6.6 minutes for the signal route; run 28 (commits 5d6e404 and 1eb28bb, release mode): none after the repair on its wires, 4.4 minutes for the route; 1,408 with the earlier layer adjustments. Run 27 (measurement): 512 after ten iterations. Run 19: 2,445 | runs 19, 27, 28 and 29 |
-| Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over | run 19, full `signoff run` |
+| Global route | no overflow | run 30 (commit eae8e3a, `make route`): none, 8.2 minutes for the signal route; run 29 (commit dfee5ff, clock nets routed first): none, 6.6 minutes for the signal route; run 28 (commits 5d6e404 and 1eb28bb, release mode): none after the repair on its wires, 4.4 minutes for the route; 1,408 with the earlier layer adjustments. Run 27 (measurement): 512 after ten iterations. Run 19: 2,445 | runs 19, 27 to 30 |
+| Routing | no violation | one detailed-route iteration, 103,933 router violations; sign-off: 12,625 shorts, 41 of 45 rule items over. First iteration only: run 28 113,637, run 29 277,028, run 30 258,496 router violations | run 19, full `signoff run`; runs 28 to 30 |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
@@ -134,8 +141,14 @@ chains, a four-state reset simulation of the final netlist, the SLVT and
 gated-flop shares, clock insertion, skew and the SRAM clock offset, and the
 two power ratios from three `signoff` power runs. `make own_checks` runs
 them on `build/flow`, and `make own_checks_bad` shows each of them failing on
-a bad input. `scripts/check_floorplan.py` holds the placed design to the
-floorplan and scan targets.
+a bad input. `make sram_offset_bad` runs the SRAM offset check on a
+database and then on a copy with one branch moved late; it was seen to fail
+on that copy (run 30). The check treats a database whose signal nets carry
+no wires as unrouted and times it on placement estimates, the clock too.
+`make sram_gate_trial` runs the tree stage on a copy of the stitched
+database with a clock gate in front of every macro; it passes since commit
+551950d (run 30). `scripts/check_floorplan.py` holds the placed design to
+the floorplan and scan targets.
 
 ## Tools
 
@@ -154,7 +167,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, long clock nets split under buffers near their loads (`cts_split.odb`), repair at SS and FF |
-| `make route` | clock nets routed alone first, globally with the leaves on M4 to M7 and then in detail to no violations (`clock_routed.odb` and its extracted SPEF); global route of the signal nets around them with no overflow (`ROUTE_OVERFLOW=1` lets the overflow of ten iterations through, for measurements only) and repair on its wires (the nets over a limit, then setup and hold, timed on the route's parasitics and the clock wires read back from one merged SPEF; the changed nets are routed once), detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
+| `make route` | clock nets routed alone first, globally with the leaves on M4 to M7 and then in detail to no violations (`clock_routed.odb` and its extracted SPEF); global route of the signal nets around them with no overflow (`ROUTE_OVERFLOW=1` lets the overflow of ten iterations through, for measurements only) and repair on its wires (the nets over a limit, then setup without buffer removal and hold, timed on the route's parasitics and the clock wires read back from one merged SPEF, with the cells on clock nets held in place; the changed nets are routed once, with the clock wires detached meanwhile, and the stage fails if a clock net loses its wires), detailed route to no violations (`DROUTE_END_ITER`, default 63, counted from 0; a marker report after each iteration) and fill (`routed.odb`), then the ECO stage (`final.odb`, `final.def`): repair on extracted wires and a reroute of the changed nets (`ECO_REPAIR=1`, the default) |
 | `make gds` | `build/flow/final.gds`, streamed by KLayout |
 | `make trial_route FLOW_BUILD=...` | a bounded route with overflow allowed, and its GDS, from a `cts_repaired.odb` in that folder; a measurement, never a release |
 | `make final_timing` | routed timing at SS and FF |
