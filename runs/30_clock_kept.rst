@@ -157,7 +157,17 @@ signal global route counts the clock wires' tracks correctly has not been
 measured. The stage now writes a marker report after every iteration, so
 that the next run shows where the violations lie.
 
-DRSTATUS
+The second iteration took 49.6 minutes (peak 24.1 GB) and left 158,942
+violations, 38% fewer, still mostly shorts and end-of-line keep-out on M2
+and M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0  41115   1331   8458    155  17129    100   1213     54   3671     13     50
+    eolKeepOut           0  27006      0   9294      0  10602      0   2702      0   1916      0    138
+
+At that rate the route would need a dozen more iterations of about 45
+minutes each. The route was left running when this record was written,
+and a stop of the session ends it, so run 30 has no routed database.
 
 5 Checks beside the route
 =========================
