@@ -104,7 +104,7 @@ iteration took 54 minutes and left 258,496 violations, as run 29's did
 signal nets. The extra shorts lie on M2, M4 and M6, the layers of the clock
 wires and their pin connections; the cause is open. No later database has
 been routed to the end, so every sign-off figure is still run 19's.
-`.ci/run` with an empty HOME passed on commit f58760e in 24 minutes.
+`.ci/run` with an empty HOME passed on commit 65a2d3e in 23 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
