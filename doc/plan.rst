@@ -334,11 +334,13 @@ regs          APB4 slave, held and committed sets, clock-domain crossings     3,
 Total                                                                         161,716
 ============  ==============================================================  =======
 
-The total is over three times the first estimate of 50,000 cells. The
-flop count (28,702) and the wide read and write paths of ``linebuf`` account
-for most of it. The planned size is therefore about 150,000 synthesized
-cells at ``LANES`` = 128, the frozen RTL's count, and the limit is twice
-that (300,000), since synthesis settings alone move the count by half.
+The total is over three times the statement of work's 50,000 placed
+cells. The flop count (28,702) and the wide read and write paths of
+``linebuf`` account for most of it. The planned size is therefore about
+150,000 synthesized cells at ``LANES`` = 128, the frozen RTL's count. It
+is the ``cells`` setting of the locked limits, and sign-off allows 1.5
+times it (225,000). The statement of work's figure is missed by a factor
+of about 3.5 on the placed count (table of targets in the README).
 
 Shared pieces are ``fast_score`` (the 32-arc score of 3.2, used by ``detect``
 and ``xscale``), ``clock_gate`` (an ICG cell), ``sync_2ff`` and

@@ -6,9 +6,9 @@ kind  = "block"
 kit   = "asap7"
 
 # Planned size: about 150,000 synthesized cells at LANES = 128, as the
-# frozen RTL measured. The setting is twice that, since synthesis settings
-# alone move the count by half.
-cells = 300000
+# frozen RTL measured (the statement of work expected about 50,000 placed).
+# Sign-off allows 1.5 times the setting.
+cells = 150000
 
 [limits]
 ir_drop_pct = 3

@@ -114,7 +114,8 @@ been routed to the end, so every sign-off figure is still run 19's.
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
-| Cells | about 150,000 synthesized at `LANES` = 128 planned; at most 300,000 synthesized, buffers and ties aside | 146,219 (161,650 with buffers and ties), 174,375 placed after the tree | `signoff` size and placement checks on the run 19 repaired tree |
+| Cells, statement of work | about 50,000 placed | miss: 174,375 placed after the tree, 3.5 times the figure | run 19 repaired tree |
+| Cells, planned size | about 150,000 synthesized at `LANES` = 128 (`cells` setting); sign-off allows 1.5 times it, 225,000 | 146,219 (161,650 with buffers and ties), 174,375 placed after the tree | `signoff` size and placement checks on the run 19 repaired tree |
 | Outline | 4:1 rectangle at 54% | core 626.40 x 156.60 um, fixed at RTL freeze from run 08; 54.0% placed (run 12) | runs 08, 12 |
 | SLVT cells | at most 32% | 16.4% (28,549 of 174,375) | `make cells_clocks_check`, run 19 final |
 | Gated flops | at least 90% | 92.3% (26,625 of 28,833) | `make cells_clocks_check`, run 19 final |
