@@ -26,7 +26,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_SDC    = constraints/mullion_fde.sdc
 FLOW_COMMON = flow/common.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place_global place timing image unit_map probe_route check_floorplan bad_floorplan trial_route \
+.PHONY: synth floorplan place_global placement_checks_bad place timing image unit_map probe_route check_floorplan bad_floorplan trial_route \
         scan_stitch cts route gds final_timing views clock_probe sram_gate_trial
 
 # ------------------------------------------------------------------------------
@@ -56,11 +56,11 @@ floorplan: synth
 # ------------------------------------------------------------------------------
 
 place_global: floorplan
-	@$(RUN_STAGE) place_global --in $(FLOW_BUILD)/scan.odb flow/place_global.tcl $(FLOW_COMMON) \
+	@$(RUN_STAGE) place_global --in $(FLOW_BUILD)/scan.odb flow/place_global.tcl flow/placement_checks.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/place_global.odb -- $(OPENROAD) flow/place_global.tcl
 
 place: place_global
-	@$(RUN_STAGE) place_detail --in $(FLOW_BUILD)/place_global.odb flow/place_detail.tcl flow/bank_wrappers.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) \
+	@$(RUN_STAGE) place_detail --in $(FLOW_BUILD)/place_global.odb flow/place_detail.tcl flow/placement_checks.tcl flow/bank_wrappers.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) \
 	  --out $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def -- $(OPENROAD) flow/place_detail.tcl
 	@$(RUN_STAGE) check_floorplan --in $(FLOW_BUILD)/placed.odb scripts/check_floorplan.py \
 	  scripts/floorplan_facts.tcl flow/config.mk flow/flow.mk -- \
@@ -77,6 +77,21 @@ bad_floorplan:
 	@if python3 scripts/check_floorplan.py $(FLOW_BUILD)/bad_macro.odb; then \
 	  echo "check_floorplan passed a moved macro"; exit 1; \
 	else echo "check_floorplan failed on the moved macro, as it must"; fi
+
+# The macro and supply checks of the placement stages must fail on a globally
+# placed database with a macro off the site grid, two macros overlapping, or a
+# supply pin left open
+BAD_PLACEMENT_CASES = macro_off_grid macro_overlap supply_open
+
+placement_checks_bad:
+	@for bad in $(BAD_PLACEMENT_CASES); do \
+	  if env BAD_CASE=$$bad BAD_INPUT_ODB=$(FLOW_BUILD)/place_global.odb $(OPENROAD) tests/cases/placement/bad_placement.tcl \
+	      > $(FLOW_BUILD)/placement_bad_$$bad.log 2>&1; then \
+	    echo "FAIL  placement_checks_bad: the checks passed $$bad ($(FLOW_BUILD)/placement_bad_$$bad.log)"; exit 1; \
+	  elif grep -q "FLOW ERROR" $(FLOW_BUILD)/placement_bad_$$bad.log; then \
+	    echo "PASS  placement_checks_bad: $$(grep -m1 'FLOW ERROR' $(FLOW_BUILD)/placement_bad_$$bad.log)"; \
+	  else echo "FAIL  placement_checks_bad: $$bad stopped without a check's error ($(FLOW_BUILD)/placement_bad_$$bad.log)"; exit 1; fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Timing

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/placement_checks.tcl
 
 read_db $flow_build/scan.odb
 read_constraints
@@ -125,5 +126,14 @@ puts "\[flow\] unit seeds: [tcl::mathop::+ {*}[dict values $counts]] cells in th
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -skip_io \
     -max_phi_coef $place_max_phi
+
+# ==============================================================================
+# Placement checks
+# ==============================================================================
+
+# Cells sit off their rails until legalization, so the grids are checked
+# without them here and with them after detailed placement
+check_macros
+check_supplies -floorplanning
 
 write_db $flow_build/place_global.odb

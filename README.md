@@ -164,7 +164,8 @@ The test command is `make ci`. `.ci/run` calls it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model checks, `signoff run --only lock,design,bench,mutants,coverage`, synthesis to global placement, `signoff run --early` on the placed database, floorplan check |
+| `make ci` | model checks, `signoff run --only lock,design,bench,mutants,coverage`, synthesis to global placement (which stops on a macro outside the core, off the site grid or overlapping another, on an open supply pin, or on a break in either grid), `signoff run --early` on the placed database, floorplan check, and `make placement_checks_bad` |
+| `make placement_checks_bad` | the macro and supply checks of the placement stages on three broken copies of `place_global.odb` (a macro off the site grid, two macros overlapping, the VDD rule and one macro's VDD pin removed), each of which must fail |
 | `make bench` | the `signoff` bench, mutant and coverage checks alone |
 | `make place` | synthesis, floorplan, scan swap, global placement, bank registers at their macro pins with a second global placement, repair and detailed placement |
 | `make cts` | scan stitching by placement into 16 chains, clock tree with the early SRAM branch, long clock nets split under buffers near their loads (`cts_split.odb`), repair at SS and FF |
