@@ -227,9 +227,10 @@ so gx = gy = 0 gives o = 0. The second pass samples s(k) = B(P(o, k)), and
 descriptor bit b is 1 when s(i) > s(j) for short pair b = (i, j).
 
 ``model/brisk_pattern.py`` computes the point offsets for every orientation,
-the pair lists, the weights and T(i) in double precision, checks that no
-rounding falls within 1e-6 of a tie, and writes them to
-``rtl/brisk_pattern_pkg.sv``. The model and the RTL read the same tables.
+the pair lists, the weights, the width of the gradient sums and T(i) in
+double precision, checks that no rounding falls within 1e-6 of a tie, and
+writes them to ``rtl/brisk_pattern_pkg.sv``. The model and the RTL read the
+same tables.
 
 3.6 Keypoint record
 -------------------

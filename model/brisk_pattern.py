@@ -17,6 +17,7 @@ ORIENTATIONS  = 64
 SHORT_PAIRS   = 512
 TAN_STEPS     = 8
 WEIGHT_SCALE  = 64
+SAMPLE_MAX    = 255
 TAN_SCALE     = 4096
 TIE_MARGIN    = 1e-6
 LENGTH_EQUAL  = 1e-9
@@ -184,6 +185,15 @@ def unsigned_bits(values):
     return max(1, max(values).bit_length())
 
 
+def gradient_bits(*weightings):
+    """Width of a weighted sum of samples and of its negation."""
+    reach = []
+    for weights in weightings:
+        reach.append(SAMPLE_MAX * sum(w for w in weights if w > 0))
+        reach.append(SAMPLE_MAX * sum(w for w in weights if w < 0))
+    return signed_bits(reach + [-value for value in reach])
+
+
 # ==============================================================================
 # Tables
 # ==============================================================================
@@ -199,6 +209,7 @@ class Tables:
         self.weight_x, self.weight_y = gradient_weights(self.xy, self.long_pairs)
         self.tan_step = tan_steps()
         self.weight_bits = signed_bits(self.weight_x + self.weight_y)
+        self.gradient_bits = gradient_bits(self.weight_x, self.weight_y)
         self.tan_bits = max(12, unsigned_bits(self.tan_step))
         self.pair_i = [i for i, _ in self.short_pairs]
         self.pair_j = [j for _, j in self.short_pairs]
@@ -273,9 +284,10 @@ def package_text(t):
         "",
         "package brisk_pattern_pkg;",
         "",
-        f"  localparam int POINTS       = {POINTS};",
-        f"  localparam int SHORT_PAIRS  = {SHORT_PAIRS};",
-        f"  localparam int WEIGHT_BITS  = {t.weight_bits};",
+        f"  localparam int POINTS        = {POINTS};",
+        f"  localparam int SHORT_PAIRS   = {SHORT_PAIRS};",
+        f"  localparam int WEIGHT_BITS   = {t.weight_bits};",
+        f"  localparam int GRADIENT_BITS = {t.gradient_bits};",
         "",
         "  // Point offsets [o][k]",
     ]
@@ -309,6 +321,7 @@ def summary(t):
     print(f"WX range          {min(t.weight_x)} to {max(t.weight_x)}")
     print(f"WY range          {min(t.weight_y)} to {max(t.weight_y)}")
     print(f"WEIGHT_BITS       {t.weight_bits}")
+    print(f"GRADIENT_BITS     {t.gradient_bits}")
     print(f"TAN_STEP          {t.tan_step}")
     offsets = [v for row in t.point_dx + t.point_dy for v in row]
     print(f"offset range      {min(offsets)} to {max(offsets)}")

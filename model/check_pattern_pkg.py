@@ -22,6 +22,7 @@ module pkg_dump;
   import brisk_pattern_pkg::*;
   initial begin
     $display("WEIGHT_BITS %0d", WEIGHT_BITS);
+    $display("GRADIENT_BITS %0d", GRADIENT_BITS);
     for (int o = 0; o < 64; o++)
       for (int k = 0; k < POINTS; k++)
         $display("P %0d %0d %0d %0d", o, k, POINT_DX[o][k], POINT_DY[o][k]);
@@ -38,7 +39,7 @@ endmodule
 
 
 def expected_lines(t):
-    lines = [f"WEIGHT_BITS {t.weight_bits}"]
+    lines = [f"WEIGHT_BITS {t.weight_bits}", f"GRADIENT_BITS {t.gradient_bits}"]
     for o in range(64):
         for k in range(brisk_pattern.POINTS):
             lines.append(f"P {o} {k} {t.point_dx[o][k]} {t.point_dy[o][k]}")
@@ -82,7 +83,7 @@ def main(argv):
     result = subprocess.run([os.path.join(WORK, "obj", "Vpkg_dump")],
                             capture_output=True, text=True)
     printed = [line.strip() for line in result.stdout.splitlines()
-               if line and line[0] in "WPST"]
+               if line and line[0] in "GWPST"]
     wanted = expected_lines(brisk_pattern.tables())
     differences = [(a, b) for a, b in zip(printed, wanted) if a != b]
     if len(printed) != len(wanted):

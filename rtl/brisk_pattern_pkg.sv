@@ -5,9 +5,10 @@
 
 package brisk_pattern_pkg;
 
-  localparam int POINTS       = 60;
-  localparam int SHORT_PAIRS  = 512;
-  localparam int WEIGHT_BITS  = 10;
+  localparam int POINTS        = 60;
+  localparam int SHORT_PAIRS   = 512;
+  localparam int WEIGHT_BITS   = 10;
+  localparam int GRADIENT_BITS = 21;
 
   // Point offsets [o][k]
   localparam logic signed [3:0] POINT_DX [64][60] = '{

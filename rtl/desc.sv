@@ -50,7 +50,6 @@ module desc
   localparam int    PATCH         = 15;
   localparam int    RAW           = PATCH + 2;
   localparam int    PASS_STEPS    = POINTS / 2;
-  localparam int    GRADIENT_BITS = 21;
   localparam int    PRODUCT_BITS  = WEIGHT_BITS + 9;
 
   localparam int    GUARD_DELAY   = 6;
