@@ -202,15 +202,26 @@ sample stays within 8 pixels of the keypoint.
 Pairs are taken between distinct points (i > j) of the unrotated continuous
 pattern. The 512 short pairs are the 512 shortest, ordered by length, then by
 i, then by j. Lengths within 1e-9 of each other count as equal, because
-lengths that are equal in exact arithmetic differ in double precision. The long pairs are those longer than 8.2 times 7/10.8 (5.315
-pixels). The gradient is the BRISK long-pair gradient, which is linear in the
-samples, so it reduces to two fixed weightings of the 60 unrotated samples::
+lengths that are equal in exact arithmetic differ in double precision.
+
+The BRISK reference implementation (Leutenegger, Chli and Siegwart, "BRISK:
+Binary Robust Invariant Scalable Keypoints", ICCV 2011) places the rings at
+0.85 times 0, 2.9, 4.9, 7.4 and 10.8 and sets the pair limits at 5.85 and 8.2
+in the same unit. The pattern above scales that unit by 7/(0.85 x 10.8), and
+the limits scale with it. The long pairs are the 870 pairs longer than
+8.2 x 7/(0.85 x 10.8) = 6.253 pixels. The short limit of 4.461 pixels
+selects exactly the 512 short pairs above. The gradient is the BRISK
+long-pair gradient, which is linear in the samples, so it reduces to two
+fixed weightings of the 60 unrotated samples::
 
     wx(k) = sum over long pairs (i, j) of  e(k) (p(i) - p(j)).x / |p(i) - p(j)|^2
     wy(k) = the same with .y
     e(k)  = +1 for k = i, -1 for k = j, 0 otherwise
     WX(k) = rnd(64 wx(k))        WY(k) = rnd(64 wy(k))
     gx    = sum of WX(k) B(P(0, k))     gy = sum of WY(k) B(P(0, k))
+
+With samples of 0 to 255, gx lies within -850,935 to 851,955 and gy within
+-830,790 to 830,790, so both sums and their negations are held in 21 bits.
 
 The orientation o is the nearest of 64 steps to atan2(gy, gx), found by
 integer comparisons. With ``u = min(|gx|, |gy|)``, ``v = max(|gx|, |gy|)`` and

@@ -25,6 +25,7 @@ LENGTH_EQUAL  = 1e-9
 OUTER_RADIUS  = 7.0
 RING_RADII    = [0.0, 2.9, 4.9, 7.4, 10.8]
 RING_POINTS   = [1, 10, 14, 15, 20]
+RING_SCALE    = 0.85
 LONG_DISTANCE = 8.2
 BASE_RADIUS   = 10.8
 
@@ -142,7 +143,8 @@ def short_pairs(pairs):
 
 
 def long_pairs(pairs):
-    limit = LONG_DISTANCE * OUTER_RADIUS / BASE_RADIUS
+    # BRISK scales its rings by RING_SCALE but not its distance limits
+    limit = LONG_DISTANCE * OUTER_RADIUS / (RING_SCALE * BASE_RADIUS)
     for length, i, j in pairs:
         if abs(length - limit) < TIE_MARGIN:
             raise TieError(f"pair ({i},{j}) length {length!r} is at the limit")

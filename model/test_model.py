@@ -2,11 +2,13 @@
 # ------------------------------------------------------------------------------
 # test_model.py : hand-computed checks of the reference model
 # ------------------------------------------------------------------------------
+import math
 import sys
 import traceback
 
 import numpy as np
 
+import brisk_pattern
 import mullion_model as model
 
 checks = []
@@ -189,6 +191,61 @@ def orientation_steps():
     steps = model.layer_tables()["steps"]
     equal(model.orientation_array(gx, gy, steps).tolist(),
           [o for _, o in ORIENTATIONS], "array")
+
+
+# ==============================================================================
+# Pattern pairs
+# ==============================================================================
+
+# Constants of the BRISK reference implementation, in its own unit
+BRISK_RINGS    = [0.85 * r for r in (0.0, 2.9, 4.9, 7.4, 10.8)]
+BRISK_POINTS   = [1, 10, 14, 15, 20]
+BRISK_SHORT    = 5.85
+BRISK_LONG     = 8.2
+BRISK_PIXEL    = 7.0 / BRISK_RINGS[-1]
+
+
+def brisk_pairs():
+    points = [(r * BRISK_PIXEL * math.cos(2 * math.pi * j / n),
+               r * BRISK_PIXEL * math.sin(2 * math.pi * j / n))
+              for r, n in zip(BRISK_RINGS, BRISK_POINTS) for j in range(n)]
+    pairs = {(i, j): math.dist(points[i], points[j])
+             for i in range(len(points)) for j in range(i)}
+    return points, pairs
+
+
+@check
+def pattern_pairs_follow_brisk_limits():
+    t = brisk_pattern.tables()
+    points, pairs = brisk_pairs()
+    longest = BRISK_LONG * BRISK_PIXEL
+    shortest = BRISK_SHORT * BRISK_PIXEL
+    equal(round(longest, 3), 6.253, "long-pair limit")
+    long = {p for p, length in pairs.items() if length > longest}
+    short = {p for p, length in pairs.items() if length < shortest}
+    equal(len(long), 870, "BRISK long pairs")
+    equal(len(short), 512, "BRISK short pairs")
+    equal(len(t.long_pairs), 870, "model long pairs")
+    equal(sorted(set(t.long_pairs) ^ long), [], "long pairs not in both")
+    equal(sorted(set(t.short_pairs) ^ short), [], "short pairs not in both")
+
+    # Weights of the long pairs, rounded half away from zero
+    wx = [0.0] * len(points)
+    wy = [0.0] * len(points)
+    for i, j in long:
+        ex = points[i][0] - points[j][0]
+        ey = points[i][1] - points[j][1]
+        norm = ex * ex + ey * ey
+        wx[i] += ex / norm
+        wy[i] += ey / norm
+        wx[j] -= ex / norm
+        wy[j] -= ey / norm
+
+    def rounded(value):
+        return int(math.copysign(math.floor(abs(64 * value) + 0.5), value))
+
+    equal(t.weight_x, [rounded(w) for w in wx], "WX")
+    equal(t.weight_y, [rounded(w) for w in wy], "WY")
 
 
 # ==============================================================================
