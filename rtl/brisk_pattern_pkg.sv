@@ -5,9 +5,10 @@
 
 package brisk_pattern_pkg;
 
-  localparam int POINTS       = 60;
-  localparam int SHORT_PAIRS  = 512;
-  localparam int WEIGHT_BITS  = 10;
+  localparam int POINTS        = 60;
+  localparam int SHORT_PAIRS   = 512;
+  localparam int WEIGHT_BITS   = 10;
+  localparam int GRADIENT_BITS = 21;
 
   // Point offsets [o][k]
   localparam logic signed [3:0] POINT_DX [64][60] = '{
@@ -913,20 +914,20 @@ package brisk_pattern_pkg;
 
   // Gradient weights
   localparam logic signed [WEIGHT_BITS-1:0] WEIGHT_X [60] = '{
-    10'sd0, 10'sd98, 10'sd75, 10'sd30, -10'sd29, -10'sd79, -10'sd93, -10'sd79, -10'sd29, 10'sd30,
-    10'sd75, 10'sd167, 10'sd154, 10'sd104, 10'sd48, -10'sd38, -10'sd96, -10'sd159, -10'sd172, -10'sd159,
-    -10'sd96, -10'sd38, 10'sd48, 10'sd104, 10'sd154, 10'sd240, 10'sd216, 10'sd164, 10'sd82, -10'sd29,
-    -10'sd117, -10'sd201, -10'sd245, -10'sd245, -10'sd201, -10'sd117, -10'sd29, 10'sd82, 10'sd164, 10'sd216,
-    10'sd299, 10'sd273, 10'sd239, 10'sd171, 10'sd91, 10'sd4, -10'sd93, -10'sd178, -10'sd233, -10'sd270,
-    -10'sd307, -10'sd270, -10'sd233, -10'sd178, -10'sd93, 10'sd4, 10'sd91, 10'sd171, 10'sd239, 10'sd273
+    10'sd0, 10'sd95, 10'sd70, 10'sd29, -10'sd27, -10'sd77, -10'sd86, -10'sd77, -10'sd27, 10'sd29,
+    10'sd70, 10'sd117, 10'sd109, 10'sd72, 10'sd35, -10'sd37, -10'sd77, -10'sd115, -10'sd124, -10'sd115,
+    -10'sd77, -10'sd37, 10'sd35, 10'sd72, 10'sd109, 10'sd203, 10'sd173, 10'sd121, 10'sd63, -10'sd10,
+    -10'sd96, -10'sd156, -10'sd178, -10'sd178, -10'sd156, -10'sd96, -10'sd10, 10'sd63, 10'sd121, 10'sd173,
+    10'sd256, 10'sd233, 10'sd204, 10'sd149, 10'sd77, -10'sd3, -10'sd75, -10'sd143, -10'sd210, -10'sd235,
+    -10'sd249, -10'sd235, -10'sd210, -10'sd143, -10'sd75, -10'sd3, 10'sd77, 10'sd149, 10'sd204, 10'sd233
   };
   localparam logic signed [WEIGHT_BITS-1:0] WEIGHT_Y [60] = '{
-    10'sd0, 10'sd0, 10'sd55, 10'sd93, 10'sd89, 10'sd58, 10'sd0, -10'sd58, -10'sd89, -10'sd93,
-    -10'sd55, 10'sd0, 10'sd62, 10'sd131, 10'sd160, 10'sd162, 10'sd137, 10'sd64, 10'sd0, -10'sd64,
-    -10'sd137, -10'sd162, -10'sd160, -10'sd131, -10'sd62, 10'sd0, 10'sd104, 10'sd175, 10'sd236, 10'sd248,
-    10'sd221, 10'sd148, 10'sd46, -10'sd46, -10'sd148, -10'sd221, -10'sd248, -10'sd236, -10'sd175, -10'sd104,
-    10'sd0, 10'sd82, 10'sd175, 10'sd241, 10'sd285, 10'sd285, 10'sd293, 10'sd236, 10'sd170, 10'sd90,
-    10'sd0, -10'sd90, -10'sd170, -10'sd236, -10'sd293, -10'sd285, -10'sd285, -10'sd241, -10'sd175, -10'sd82
+    10'sd0, 10'sd0, 10'sd51, 10'sd90, 10'sd82, 10'sd56, 10'sd0, -10'sd56, -10'sd82, -10'sd90,
+    -10'sd51, 10'sd0, 10'sd42, 10'sd92, 10'sd112, 10'sd118, 10'sd97, 10'sd45, 10'sd0, -10'sd45,
+    -10'sd97, -10'sd118, -10'sd112, -10'sd92, -10'sd42, 10'sd0, 10'sd64, 10'sd139, 10'sd184, 10'sd184,
+    10'sd156, 10'sd115, 10'sd45, -10'sd45, -10'sd115, -10'sd156, -10'sd184, -10'sd184, -10'sd139, -10'sd64,
+    10'sd0, 10'sd82, 10'sd144, 10'sd197, 10'sd244, 10'sd256, 10'sd238, 10'sd201, 10'sd148, 10'sd76,
+    10'sd0, -10'sd76, -10'sd148, -10'sd201, -10'sd238, -10'sd256, -10'sd244, -10'sd197, -10'sd144, -10'sd82
   };
 
   // Short pairs, bit b = (s[PAIR_I[b]] > s[PAIR_J[b]])
