@@ -69,26 +69,35 @@ TREADY are both high at a rising edge of ``clk``. The framing rules and the
 repairs of malformed input are those of the specification (``doc/plan.rst``,
 section 3.7).
 
-TREADY is low in the following cases, and otherwise high:
+TREADY is low in the following cases:
 
 - while the core is in reset, and after a core reset until a configuration
   set has arrived from the APB domain and been applied
-- while the engine still processes the previous frame and the next beat
-  carries TUSER (a frame opens only when the previous one has drained)
-- while the line buffers cannot take another word of c0, because the
-  detector, the pyramid or a pending keypoint still needs the row that it
-  would overwrite (section 4 of the specification)
-- while the engine pads a short row or an interrupted frame with zero pixels
+- for up to three cycles when a set arrives from the APB domain while no
+  frame is open
+- from the last beat of a frame until that frame has closed (section 4.8 of
+  the specification), whatever the next beat carries
+- in every cycle after one with TREADY high, once the engine has reached the
+  third-last row of a frame
+- while the line buffers cannot take another word of c0, because the row to
+  be written would lead the suppression of c0 by more than 8 rows, or because
+  the detector, the pyramid or a pending candidate or keypoint still needs the
+  row that it would overwrite (section 4.3 of the specification)
+- while the engine pads a short row with zero pixels, or pads an interrupted
+  frame and waits for it to close
+
+TREADY is otherwise high, except that it can fall for a few cycles after the
+first 32 pixels of a frame and, when the width is not a multiple of 32, after
+the last beat of each row.
 
 A beat without TUSER that arrives while no frame is open is accepted and
 discarded. A frame opens, and takes the pending configuration, when its TUSER
-beat is accepted. A TUSER beat that interrupts an open frame is accepted at
-once and held. The engine then completes the interrupted frame with zero
-pixels, waits until it has closed, and only then opens the new frame with the
-held beat, so the new frame's configuration is the one pending at that time.
-A TUSER beat that directly follows discarded beats can be accepted while the
-previous frame still drains. It is held in the same way, and its frame opens
-once the previous frame has closed.
+beat is accepted. A TUSER beat that interrupts an open frame is accepted when
+TREADY is high, and held. Up to two beats after a held TUSER beat can be
+accepted before TREADY falls, and they belong to the new frame. The engine
+then completes the interrupted frame with zero pixels, waits until it has
+closed, and only then opens the new frame with the held beat, so the new
+frame's configuration is the one pending at that time.
 
 3 Keypoint port
 ===============
@@ -96,10 +105,13 @@ once the previous frame has closed.
 The keypoint port is an AXI4-Stream master. Each keypoint is one record of
 five beats, with TLAST on the fifth. Records are never interleaved, and TVALID
 stays high within a record once it is raised. The port can be stalled for any
-time. A record waits in a FIFO of two records, and a keypoint that cannot
-enter the FIFO before its patch leaves the line buffers is dropped and counted
-(a stall of the port never holds the pixel port for longer than about one row
-time of a layer).
+time. A record waits in a FIFO of two records. A keypoint that has not entered
+the FIFO when its patch has been complete for H(L) cycles, the row guard's
+window of its layer L (section 4.3 of the specification), is dropped and
+counted. Inside a frame a stall of the port therefore holds the pixel port for
+at most 2 H(c0) consecutive cycles (5,040 at 1280 wide). A stall also delays
+the close of a frame, which the next frame waits for, until every pending
+keypoint of the frame has entered the FIFO or been dropped.
 
 A core reset empties the FIFO. A record that was partly sent is cut off: no
 further beat of it, and no record found before the reset, leaves after the

@@ -275,9 +275,9 @@ as follows, so that every frame that opens is processed as a full W x H frame:
 - A beat with TUSER inside an open frame counts a frame error. The open frame
   is completed with zero pixels (the rest of the row and every remaining row),
   and the beat then opens the next frame.
-- A frame closes after its H-th row. The beats after it are discarded until
-  the next TUSER. A missing TLAST on the H-th row counts one line error, and
-  the TUSER that follows is not a frame error.
+- A frame's input ends after its H-th row. The beats after it are discarded
+  until the next TUSER. A missing TLAST on the H-th row counts one line error,
+  and the TUSER that follows is not a frame error.
 
 The model applies the same repairs, so a malformed frame has expected records
 like any other.
