@@ -241,11 +241,10 @@ inside the block, and the chip sees it only through the Liberty arcs.
 ========
 
 Both resets are active low and taken synchronously. ``rst_n`` belongs to
-``clk`` and ``presetn`` to ``pclk``. Each passes a two-flop synchronizer in
-its own domain and then one stage of registered copies, so the logic sees a
-reset three or four edges of its clock after the port changes. In test mode
-(``test_mode`` = 1) both synchronizers are bypassed and the ports drive the
-resets directly.
+``clk`` and ``presetn`` to ``pclk``. Their latency, and the effect of a reset
+of one domain alone, are given in sections 1 and 5 of the interface
+specification. In test mode (``test_mode`` = 1) both synchronizers are
+bypassed and the ports drive the resets directly.
 
 At power-up both resets must be asserted with their clocks running.
 ``presetn`` must stay low for at least 4 ``pclk`` cycles, and ``rst_n`` for
@@ -254,26 +253,6 @@ cycles, so that the handshake state of the APB domain is defined before the
 core leaves reset. The two may be released in either order. When the APB
 domain leaves reset it sends its committed set to the core, and
 ``s_axis_tready`` rises only once the core has applied a set.
-
-A reset of one domain alone leaves the other running, as the table below
-gives.
-
-===============  ==================================================================
-Reset            Effect
-===============  ==================================================================
-``rst_n`` alone  The engine, its queues and the record FIFO are cleared, a record
-                 in flight is cut off, and the frame number returns to 0.
-                 ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the APB
-                 domain has sent the committed set again, which it does when it
-                 sees the core leave reset. Registers keep their values, and an
-                 access to the core copies (offsets 0x040 to 0x07F) during the
-                 reset ends with ``apb_pslverr``.
-``presetn``      The held and committed sets and the core copies return to their
-alone            reset values, and the reset-value set is sent to the core when the
-                 domain leaves reset. The engine keeps running with its applied set
-                 and takes the new one at its next frame. ``apb_pready`` stays high,
-                 and an access during the reset is not defined.
-===============  ==================================================================
 
 8 Scan
 ======

@@ -47,9 +47,15 @@ scan_in             in    16             scan chain inputs
 scan_out            out   16             scan chain outputs
 ==================  ====  =====  ======  =================================================
 
-Both resets are taken synchronously. Each passes a two-flop synchronizer in its
-own domain, so the engine sees a reset two or three edges after the port
-changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
+The crossings between the domains are designed for a ``pclk`` of 64 to
+100 MHz. ``pclk`` may stop between accesses. The engine keeps running, and the
+APPLIED and SNAP copies catch up when ``pclk`` runs again. ``pclk`` must run
+through a core reset, so that the APB domain sees it and sends the committed
+set again.
+
+Both resets are taken synchronously. Each passes a synchronizer and a register
+stage in its own domain, so the logic sees a reset three or four edges after
+the port changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 ``presetn`` for at least 4 ``pclk`` cycles. At power-up ``rst_n`` must stay low
 for 8 ``clk`` cycles after ``presetn`` has been low for 4 ``pclk`` cycles, so
 that the handshake state of the APB domain is defined before the core leaves
@@ -133,7 +139,7 @@ Offset  Name                Type  Reset        Content
 0x008   THRESH_LO           RW    0x14141414   thresholds of c0, d0, c1, d1 in bytes 0 to 3 (held)
 0x00C   THRESH_HI           RW    0x00001414   thresholds of c2, d2 in bytes 0 and 1 (held)
 0x010   KP_CAP              RW    0x0000FFFF   [15:0] keypoints emitted per frame at most (held)
-0x014   COMMIT              WO    0            write 1 to bit 0 to send the held set
+0x014   COMMIT              WO    0            write 1 to bit 0 to send the held set, reads 0
 0x018   STATUS              RO    0            [0] transfer in flight, [1] core domain in reset
 0x040   APPLIED_SIZE        RO    core         FRAME_SIZE in force
 0x044   APPLIED_THRESH_LO   RO    core         THRESH_LO in force
@@ -151,13 +157,17 @@ Offset  Name                Type  Reset        Content
 ======  ==================  ====  ===========  =================================================
 
 The reset values give a 1280x800 frame, thresholds of 20 and no practical cap.
-Width and height are stored less one. A width that is not a multiple of 4, or a size outside 64x32 to
-1280x800, is clamped to the nearest legal value when it is applied, and the
-APPLIED_SIZE register shows the clamped value.
+Width and height are stored less one. A width that is not a multiple of 4, or
+a size outside 64x32 to 1280x800, is clamped to the nearest legal value (a
+width of 4k + 2 rounds up) when it is applied, and the APPLIED_SIZE register
+shows the clamped value.
 
-Registers marked core are copies of core state in the APB domain. An access to
-offsets 0x040 to 0x07F while the core domain is in reset ends with
-``apb_pslverr`` and returns 0. No other access gives an error.
+Registers marked core are copies of core state in the APB domain. The core
+updates them with a report when a frame opens or closes and when it applies a
+set at once. Nothing freezes the copies while they are read, so software reads
+a group twice and uses it when both readings agree. An access to offsets 0x040
+to 0x07F while the core domain is in reset ends with ``apb_pslverr`` and
+returns 0. No other access gives an error.
 
 4.1 Configuration transfer
 --------------------------
@@ -172,14 +182,12 @@ next frame opens. A set that arrives while the engine is idle after a core
 reset is applied at once.
 
 The committed set, not the held set, is sent again whenever either domain
-leaves reset. A reset of the APB domain alone returns the held and committed
-sets to their reset values, and the core applies those at the next frame. A
-reset of the core domain alone returns the core to its reset state, and the
-pixel port stays closed until the committed set has arrived again, so the
-first frame after the reset runs with the set that software last committed.
+leaves reset, so the first frame after a core reset runs with the set that
+software last committed.
 
 The APPLIED registers and APPLIED_FRAME show the set in force and the frame
-that first used it.
+that first used it, as of the core's last report. Every commit is a new set,
+even when its values equal those in force.
 
 4.2 Counter snapshot
 --------------------
@@ -189,7 +197,7 @@ when a frame closes, which is when its last keypoint has left for the FIFO or
 been dropped. One handshake carries the bank to the APB domain, so the SNAP
 registers always belong to one frame and add up. A snapshot that is due while
 the previous one is in flight is sent when that one completes, and the newer
-bank replaces the older one.
+bank replaces the older one. Every SNAP counter saturates at 0xFFFF.
 
 5 Resets
 ========
@@ -204,8 +212,9 @@ rst_n alone          Engine, queues and record FIFO cleared, frame number 0,
                      ``s_axis_tready`` and ``m_axis_tvalid`` low until the
                      committed set has arrived again. Registers keep their values
                      and core registers give ``apb_pslverr`` during the reset.
-presetn alone        Held and committed sets and the SNAP copies return to their
-                     reset values. The engine keeps running with its applied set,
+presetn alone        Held and committed sets and every core copy return to their
+                     reset values. The copies show the core's state again from its
+                     next report. The engine keeps running with its applied set,
                      and receives the reset-value set for its next frame.
                      ``apb_pready`` is high and an access during the reset is not
                      defined.
