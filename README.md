@@ -55,8 +55,13 @@ with `idle_gap` after `cap`, coverage 98.7% of lines and 97.9% of branches,
 mutants 26 of 30 and 18 of 20). A thirteenth run, `stalls` on the
 `drop_window` case, is an extra bench entry that aims at finding A9; it
 passes, and the candidates that the finding loses do not show at the ports. Throughput stays at 516 pixels per 1000
-cycles with a drain of 8,285 cycles. The longest held c0 row is 2,531
-cycles against a limit of 2,539.
+cycles with a drain of 8,285 cycles. In the `row_period` run the keypoint
+port is stalled, so that a keypoint is pending in every c0 row of a 1280x40
+frame and the row guard holds each row for its window. At the pixel port such
+a row takes 2,528 cycles on average and 2,531 at most, from its first beat to
+the next row's first beat (`FIGURE held_row_cycles`), and TREADY is low for
+2,208 to 2,211 of them. The run fails when the average exceeds 2,539 cycles,
+the time of a 1280-pixel row at 504 pixels per 1000 cycles.
 
 Run 27 placed the design without the reader fence that had packed the band
 above the macros (run 26): -52.4 ps and -2.64 ns at SS on placement
