@@ -47,9 +47,15 @@ scan_in             in    16             scan chain inputs
 scan_out            out   16             scan chain outputs
 ==================  ====  =====  ======  =================================================
 
-Both resets are taken synchronously. Each passes a two-flop synchronizer in its
-own domain, so the engine sees a reset two or three edges after the port
-changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
+The crossings between the domains are designed for a ``pclk`` of 64 to
+100 MHz. ``pclk`` may stop between accesses. The engine keeps running, and the
+APPLIED and SNAP copies catch up when ``pclk`` runs again. ``pclk`` must run
+through a core reset, so that the APB domain sees it and sends the committed
+set again.
+
+Both resets are taken synchronously. Each passes a synchronizer and a register
+stage in its own domain, so the logic sees a reset three or four edges after
+the port changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 ``presetn`` for at least 4 ``pclk`` cycles. At power-up ``rst_n`` must stay low
 for 8 ``clk`` cycles after ``presetn`` has been low for 4 ``pclk`` cycles, so
 that the handshake state of the APB domain is defined before the core leaves
@@ -69,26 +75,35 @@ TREADY are both high at a rising edge of ``clk``. The framing rules and the
 repairs of malformed input are those of the specification (``doc/plan.rst``,
 section 3.7).
 
-TREADY is low in the following cases, and otherwise high:
+TREADY is low in the following cases:
 
 - while the core is in reset, and after a core reset until a configuration
   set has arrived from the APB domain and been applied
-- while the engine still processes the previous frame and the next beat
-  carries TUSER (a frame opens only when the previous one has drained)
-- while the line buffers cannot take another word of c0, because the
-  detector, the pyramid or a pending keypoint still needs the row that it
-  would overwrite (section 4 of the specification)
-- while the engine pads a short row or an interrupted frame with zero pixels
+- for up to three cycles when a set arrives from the APB domain while no
+  frame is open
+- from the last beat of a frame until that frame has closed (section 4.8 of
+  the specification), whatever the next beat carries
+- in every cycle after one with TREADY high, once the engine has reached the
+  third-last row of a frame
+- while the line buffers cannot take another word of c0, because the row to
+  be written would lead the suppression of c0 by more than 8 rows, or because
+  the detector, the pyramid or a pending candidate or keypoint still needs the
+  row that it would overwrite (section 4.3 of the specification)
+- while the engine pads a short row with zero pixels, or pads an interrupted
+  frame and waits for it to close
+
+TREADY is otherwise high, except that it can fall for a few cycles after the
+first 32 pixels of a frame and, when the width is not a multiple of 32, after
+the last beat of each row.
 
 A beat without TUSER that arrives while no frame is open is accepted and
 discarded. A frame opens, and takes the pending configuration, when its TUSER
-beat is accepted. A TUSER beat that interrupts an open frame is accepted at
-once and held. The engine then completes the interrupted frame with zero
-pixels, waits until it has closed, and only then opens the new frame with the
-held beat, so the new frame's configuration is the one pending at that time.
-A TUSER beat that directly follows discarded beats can be accepted while the
-previous frame still drains. It is held in the same way, and its frame opens
-once the previous frame has closed.
+beat is accepted. A TUSER beat that interrupts an open frame is accepted when
+TREADY is high, and held. Up to two beats after a held TUSER beat can be
+accepted before TREADY falls, and they belong to the new frame. The engine
+then completes the interrupted frame with zero pixels, waits until it has
+closed, and only then opens the new frame with the held beat, so the new
+frame's configuration is the one pending at that time.
 
 3 Keypoint port
 ===============
@@ -96,10 +111,13 @@ once the previous frame has closed.
 The keypoint port is an AXI4-Stream master. Each keypoint is one record of
 five beats, with TLAST on the fifth. Records are never interleaved, and TVALID
 stays high within a record once it is raised. The port can be stalled for any
-time. A record waits in a FIFO of two records, and a keypoint that cannot
-enter the FIFO before its patch leaves the line buffers is dropped and counted
-(a stall of the port never holds the pixel port for longer than about one row
-time of a layer).
+time. A record waits in a FIFO of two records. A keypoint that has not entered
+the FIFO when its patch has been complete for H(L) cycles, the row guard's
+window of its layer L (section 4.3 of the specification), is dropped and
+counted. Inside a frame a stall of the port therefore holds the pixel port for
+at most 2 H(c0) consecutive cycles (5,040 at 1280 wide). A stall also delays
+the close of a frame, which the next frame waits for, until every pending
+keypoint of the frame has entered the FIFO or been dropped.
 
 A core reset empties the FIFO. A record that was partly sent is cut off: no
 further beat of it, and no record found before the reset, leaves after the
@@ -121,7 +139,7 @@ Offset  Name                Type  Reset        Content
 0x008   THRESH_LO           RW    0x14141414   thresholds of c0, d0, c1, d1 in bytes 0 to 3 (held)
 0x00C   THRESH_HI           RW    0x00001414   thresholds of c2, d2 in bytes 0 and 1 (held)
 0x010   KP_CAP              RW    0x0000FFFF   [15:0] keypoints emitted per frame at most (held)
-0x014   COMMIT              WO    0            write 1 to bit 0 to send the held set
+0x014   COMMIT              WO    0            write 1 to bit 0 to send the held set, reads 0
 0x018   STATUS              RO    0            [0] transfer in flight, [1] core domain in reset
 0x040   APPLIED_SIZE        RO    core         FRAME_SIZE in force
 0x044   APPLIED_THRESH_LO   RO    core         THRESH_LO in force
@@ -139,13 +157,17 @@ Offset  Name                Type  Reset        Content
 ======  ==================  ====  ===========  =================================================
 
 The reset values give a 1280x800 frame, thresholds of 20 and no practical cap.
-Width and height are stored less one. A width that is not a multiple of 4, or a size outside 64x32 to
-1280x800, is clamped to the nearest legal value when it is applied, and the
-APPLIED_SIZE register shows the clamped value.
+Width and height are stored less one. A width that is not a multiple of 4, or
+a size outside 64x32 to 1280x800, is clamped to the nearest legal value (a
+width of 4k + 2 rounds up) when it is applied, and the APPLIED_SIZE register
+shows the clamped value.
 
-Registers marked core are copies of core state in the APB domain. An access to
-offsets 0x040 to 0x07F while the core domain is in reset ends with
-``apb_pslverr`` and returns 0. No other access gives an error.
+Registers marked core are copies of core state in the APB domain. The core
+updates them with a report when a frame opens or closes and when it applies a
+set at once. Nothing freezes the copies while they are read, so software reads
+a group twice and uses it when both readings agree. An access to offsets 0x040
+to 0x07F while the core domain is in reset ends with ``apb_pslverr`` and
+returns 0. No other access gives an error.
 
 4.1 Configuration transfer
 --------------------------
@@ -160,14 +182,12 @@ next frame opens. A set that arrives while the engine is idle after a core
 reset is applied at once.
 
 The committed set, not the held set, is sent again whenever either domain
-leaves reset. A reset of the APB domain alone returns the held and committed
-sets to their reset values, and the core applies those at the next frame. A
-reset of the core domain alone returns the core to its reset state, and the
-pixel port stays closed until the committed set has arrived again, so the
-first frame after the reset runs with the set that software last committed.
+leaves reset, so the first frame after a core reset runs with the set that
+software last committed.
 
 The APPLIED registers and APPLIED_FRAME show the set in force and the frame
-that first used it.
+that first used it, as of the core's last report. Every commit is a new set,
+even when its values equal those in force.
 
 4.2 Counter snapshot
 --------------------
@@ -177,7 +197,7 @@ when a frame closes, which is when its last keypoint has left for the FIFO or
 been dropped. One handshake carries the bank to the APB domain, so the SNAP
 registers always belong to one frame and add up. A snapshot that is due while
 the previous one is in flight is sent when that one completes, and the newer
-bank replaces the older one.
+bank replaces the older one. Every SNAP counter saturates at 0xFFFF.
 
 5 Resets
 ========
@@ -192,8 +212,9 @@ rst_n alone          Engine, queues and record FIFO cleared, frame number 0,
                      ``s_axis_tready`` and ``m_axis_tvalid`` low until the
                      committed set has arrived again. Registers keep their values
                      and core registers give ``apb_pslverr`` during the reset.
-presetn alone        Held and committed sets and the SNAP copies return to their
-                     reset values. The engine keeps running with its applied set,
+presetn alone        Held and committed sets and every core copy return to their
+                     reset values. The copies show the core's state again from its
+                     next report. The engine keeps running with its applied set,
                      and receives the reset-value set for its next frame.
                      ``apb_pready`` is high and an access during the reset is not
                      defined.
