@@ -72,8 +72,7 @@ with ``presetn`` low, which is within the shortest allowed reset.
 
 The pixel port is an AXI4-Stream slave. A beat transfers when TVALID and
 TREADY are both high at a rising edge of ``clk``. The framing rules and the
-repairs of malformed input are those of the specification (``doc/plan.rst``,
-section 3.7).
+repairs of malformed input are those of the specification, section 3.7.
 
 TREADY is low in the following cases:
 

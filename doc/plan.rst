@@ -25,7 +25,7 @@ The engine processes one frame at a time. The DMA offers the frames of four
 2,083,333 core cycles, including the drain between frames.
 
 The ports, registers and the rules seen at them are given in the interface
-specification (``doc/interface.rst``). This document gives the function, the
+specification. This document gives the function, the
 architecture and the physical plan.
 
 2 Layers and frame geometry
@@ -917,7 +917,7 @@ The reference model (``model/``) implements section 3 and writes the expected
 records of synthetic frames into ``tests/cases/``. The self-checking
 testbench (``tb/``) drives the cases through the ports, compares the records
 frame by frame, and checks the port rules of the interface specification. Its
-runs are listed in the review table (``doc/design_review.rst``) against the
+runs are listed in the table of the design review against the
 findings that they cover. The ``throughput`` run offers a 1280x112 frame and
 a 64x32 frame back to back at one beat per cycle, with the keypoint port
 always ready. It prints the steady-state rate over c0 rows 40 to 71 of the
