@@ -623,7 +623,7 @@ module mullion_fde_tb;
       if (s_instance == rate_instance && s_position == (rate_row + 32) * s_words) rate_to_cycle   = cycle;
       if (s_instance + 1 == drain_instance && s_final) last_beat_cycle = cycle;
       if (s_instance == 0 && s_position == window_row * s_words)       window_from_ns = $realtime;
-      if (s_instance == 0 && s_position == (window_row + 8) * s_words) window_to_ns   = $realtime;
+      if (s_instance == 0 && s_position == (window_row + window_rows) * s_words) window_to_ns = $realtime;
       if (timed_instance >= 0 && s_instance == timed_instance) begin
         timed_cycle[s_position] = cycle;
         timed_beats             = s_position + 1;
@@ -870,6 +870,9 @@ module mullion_fde_tb;
   longint last_beat_cycle  = 0;
   longint user_cycle       = 0;
   int     window_row       = 0;
+  int     window_rows      = 8;
+  int     camera_first_row = 0;
+  int     camera_last_row  = -1;
   realtime window_from_ns  = 0.0;
   realtime window_to_ns    = 0.0;
   bit     s_taken          = 0;
@@ -887,7 +890,7 @@ module mullion_fde_tb;
   function automatic int pixel_gap(int row);
     case (gap_mode)
       GAP_RANDOM:  return (random_below(10) < 7) ? 0 : 1 + random_below(6);
-      GAP_CAMERA:  return (row < 12) ? 31 : 0;
+      GAP_CAMERA:  return (row >= camera_first_row && row <= camera_last_row) ? 31 : 0;
       default:     return 0;
     endcase
   endfunction
@@ -1597,24 +1600,58 @@ module mullion_fde_tb;
     if (steady_max > limit) fail($sformatf("pixel port held for %0d cycles from row 24 on, over two c0 row times (%0d)", steady_max, limit));
   endtask
 
-  // Eight rows in steady state form the power window. At full rate the engine throttles the
-  // port once the line buffers are full, and at camera rate only the first 12 rows are slowed.
+  // Power windows and the pixel rate of one camera
+  localparam int POWER_WINDOW_CYCLES = 50000;
+  localparam int CAMERA_BEAT_CYCLES  = 32;
+  localparam int CAMERA_FIRST_ROW    = 12;
+
+  realtime record_end_ns [$];
+
+  always @(posedge clk)
+    if (rst_n && m_axis_tvalid && m_tready && m_axis_tlast) record_end_ns.push_back($realtime);
+
+  // Both runs offer the same frame. Its c0 rows 20 to 27 come with the line buffers full, and
+  // keypoints are found and described while they are written. The full-load window is those eight
+  // rows, in which the engine throttles the port. At one beat in 32 cycles a row takes 10,240
+  // cycles, so the camera window is rows 20 to 23, and the rows from CAMERA_FIRST_ROW to the first
+  // beat after the window come at that rate. That is early enough for the window to see the same
+  // activity as a frame at camera rate throughout, and the rows above come at full rate to keep
+  // the run short.
   task automatic test_power(string name, int gaps);
-    string prefix;
+    string  prefix;
+    longint window_cycles;
+    int     window_records;
+
     load_case(name);
     start_up();
-    gap_mode   = gaps;
-    prefix     = (gaps == GAP_CAMERA) ? "camera" : "full";
-    window_row = (gaps == GAP_CAMERA) ? 4 : 20;
+    gap_mode         = gaps;
+    prefix           = (gaps == GAP_CAMERA) ? "camera" : "full";
+    window_row       = 20;
+    window_rows      = (gaps == GAP_CAMERA) ? 4 : 8;
+    camera_first_row = CAMERA_FIRST_ROW;
+    camera_last_row  = window_row + window_rows;
     for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_LOOSE, 1));
     watchdog_cycles = 400000;
     run_range(0, instances - 1);
     if (window_to_ns <= window_from_ns) begin
       fail("the power window rows were not timed");
-    end else begin
-      $display("FIGURE %s_from_ns %0d", prefix, longint'(window_from_ns));
-      $display("FIGURE %s_to_ns %0d", prefix, longint'(window_to_ns));
+      return;
     end
+
+    window_cycles  = longint'((window_to_ns - window_from_ns) / period_ns);
+    window_records = 0;
+    foreach (record_end_ns[k])
+      if (record_end_ns[k] >= window_from_ns && record_end_ns[k] < window_to_ns) window_records++;
+    $display("power window: c0 rows %0d to %0d, %0d cycles, %0d records", window_row,
+             window_row + window_rows - 1, window_cycles, window_records);
+    $display("FIGURE %s_from_ns %0d", prefix, longint'(window_from_ns));
+    $display("FIGURE %s_to_ns %0d", prefix, longint'(window_to_ns));
+
+    if (window_cycles > POWER_WINDOW_CYCLES)
+      fail($sformatf("power window of %0d cycles, over %0d", window_cycles, POWER_WINDOW_CYCLES));
+    if (window_records == 0) fail("no record left the engine in the power window");
+    if (gaps == GAP_CAMERA && window_cycles != longint'(window_rows) * frame_width[0] / 4 * CAMERA_BEAT_CYCLES)
+      fail($sformatf("the window took %0d cycles, not one beat in %0d cycles", window_cycles, CAMERA_BEAT_CYCLES));
   endtask
 
   // The keypoint port is stalled from the frame's open, so the record FIFO fills with the first two
@@ -1771,13 +1808,18 @@ module mullion_fde_tb;
     watchdog_cycles = 70000;
     ready_seen = 0;
     start = cycle;
-    $display("FIGURE idle_from_ns %0d", longint'($realtime));
-    while (cycle - start < 50000) begin
+    window_from_ns = $realtime;
+    $display("FIGURE idle_from_ns %0d", longint'(window_from_ns));
+    while (cycle - start < POWER_WINDOW_CYCLES) begin
       @(negedge clk);
       if (!s_axis_tready) fail("s_axis_tready low while idle");
       if (m_axis_tvalid) fail("m_axis_tvalid high while idle");
     end
-    $display("FIGURE idle_to_ns %0d", longint'($realtime));
+    window_to_ns = $realtime;
+    $display("FIGURE idle_to_ns %0d", longint'(window_to_ns));
+    if (longint'((window_to_ns - window_from_ns) / period_ns) > POWER_WINDOW_CYCLES)
+      fail($sformatf("idle window of %0d cycles, over %0d", longint'((window_to_ns - window_from_ns) / period_ns),
+                     POWER_WINDOW_CYCLES));
   endtask
 
   // --------------------------------------------------------------------------
