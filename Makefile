@@ -8,7 +8,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/mullion_fde.toml
 OUT      := build/signoff
 
-.PHONY: all ci model-test cases bench bench_bad early signoff lock clean-signoff ir ir_sources power_ir rebuilt
+.PHONY: all ci model-test cases bench bench_bad enable_shares early signoff lock clean-signoff ir ir_sources power_ir rebuilt
 
 all: place
 
@@ -47,6 +47,24 @@ bench_bad:
 	if grep -q "ERROR: .*held c0 row period" $(OUT)/bench_bad.log && grep "^BENCH " $(OUT)/bench_bad.log | tail -n 1 | grep -q "^BENCH FAIL"; then \
 	  echo "PASS  bench_bad: row_period fails on row_period_narrow ($(OUT)/bench_bad.log)"; \
 	else echo "FAIL  bench_bad: row_period did not fail on row_period_narrow, see $(OUT)/bench_bad.log"; exit 1; fi
+
+# Share of edges at which each coarse clock gate passes the clock, in the
+# windows of the three power runs. The probe is bound into the engine beside
+# the bench, with the cell models of the bench that the bench target built.
+BENCH_MODELS ?= $(OUT)/bench/bench/models.sv
+SHARES_OUT   ?= $(OUT)/enable_shares
+RTL_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+enable_shares:
+	@test -f $(BENCH_MODELS) || { echo "FAIL  enable_shares: no cell models at $(BENCH_MODELS), run make bench first"; exit 1; }
+	@mkdir -p $(SHARES_OUT)
+	nice -n 10 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module mullion_fde_tb --Mdir $(SHARES_OUT)/obj -o bench \
+	  $(BENCH_MODELS) $(RTL_FILES) tb/mullion_fde_tb.sv scripts/enable_shares.sv > $(SHARES_OUT)/build.log 2>&1 || \
+	  { tail -n 20 $(SHARES_OUT)/build.log; echo "FAIL  enable_shares: build failed"; exit 1; }
+	@for run in power_full power_camera power_idle; do \
+	  nice -n 10 $(SHARES_OUT)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1 > $(SHARES_OUT)/$$run.log 2>&1; \
+	  echo "== $$run: $$(grep '^BENCH ' $(SHARES_OUT)/$$run.log | tail -n 1)"; grep -E '^(power window|SHARES)' $(SHARES_OUT)/$$run.log; done
 
 early: place_global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/place_global.odb -j $(SIGNOFF_CORES) --out $(OUT)/early
