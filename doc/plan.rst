@@ -862,32 +862,55 @@ free part of the tree must stay near 10% of full-load power. At one camera's
 rate the engine works about a quarter of the time, which gives about
 10% + 0.25 x 90%, or 33% of full load.
 
-In run 19 the camera ratio came to 41.7%, because every coarse gate stayed
-open through an open frame. The table below gives the share of cycles in
-which each coarse enable is high inside the power windows of the bench's
-``power_camera`` run (81,887 cycles, c0 rows 4 to 11 at one beat in 32
-cycles) and ``power_full`` run (16,494 cycles), before and after the
-enables of section 6.1 follow their units' work. The shares come from an RTL
-simulation with a counter bound to the enable flops. They are a proxy for
-the clock power of each subtree, and no power run has measured the new RTL
-yet.
+The full-load and camera runs of the bench offer the same 1280x32 frame and
+take their windows in steady state, with the line buffers full and keypoints
+found and described. The camera run offers c0 rows 12 to 24 at one beat in
+32 cycles and the rows above at full rate. Slowing the frame from an earlier
+row leaves the activity in the window unchanged. Every window is at most
+50,000 cycles, which the bench checks. The table below gives each window with
+the candidates and keypoints pushed into their queues and the records sent
+inside it.
 
-==========  ==============  =============  ============  ===========
-Unit        Camera before   Camera after   Full before   Full after
-==========  ==============  =============  ============  ===========
-linebuf     100%            100%           100%          100%
-pyramid     100%            5.8%           100%          32.1%
-sched       100%            4.7%           100%          100%
-detect      100%            12.0%          100%          100%
-nms         100%            12.5%          100%          100%
-xscale      100%            0%             100%          100%
-desc        100%            0%             100%          99.0%
-kp_out      100%            0%             100%          99.0%
-==========  ==============  =============  ============  ===========
+============  ==================================  ======  ==========  =========  =======
+Run           Window                              Cycles  Candidates  Keypoints  Records
+============  ==================================  ======  ==========  =========  =======
+power_full    c0 rows 20 to 27, port throttled    16,494  1,118       116        48
+power_camera  c0 rows 20 to 23, one beat in 32    40,960  609         5          4
+              cycles
+power_idle    no frame, configuration applied     50,000  0           0          0
+============  ==================================  ======  ==========  =========  =======
 
-No keypoint exists yet in the camera window, so ``xscale``, ``desc`` and
-``kp_out`` stay stopped there. The detector path opens for each row handed
-to it and for a few edges after each word written.
+The table below gives the share of edges at which each coarse gate passes the
+clock inside the camera and full-load windows. The shares come from an RTL
+simulation of the bench with a probe bound to the enable flops (``make
+enable_shares``), and they are a proxy for the clock power of each subtree.
+With no frame every coarse gate stays closed.
+
+==========  ======  =========
+Unit        Camera  Full load
+==========  ======  =========
+linebuf     100%    100%
+pyramid     6.1%    32.1%
+sched       16.7%   100%
+detect      25.0%   100%
+nms         100%    100%
+xscale      100%    100%
+desc        57.1%   99.9%
+kp_out      57.1%   99.9%
+==========  ======  =========
+
+Only the detector path follows the pixel rate. A candidate waits in its queue
+until the rows of the adjacent layer that its test needs are written, and a
+keypoint waits until its patch is complete, which at one beat in 32 cycles
+takes several rows of 10,240 cycles. A queued candidate keeps ``nms`` and
+``xscale`` active, and a queued keypoint keeps ``desc`` and ``kp_out`` active.
+In the camera window a candidate head is valid on every edge and a keypoint
+head on 56.8% of them, so those subtrees are clocked much as at full load, and
+the camera ratio can exceed the 33% estimated above. The frame is far denser
+than the sparse frames of section 5.2, and both rates drop most of its
+candidates late (1,556 of 2,040 at full load, 1,916 at one camera's rate). No
+power run has measured the camera window yet, so the camera ratio with this
+workload is not known.
 
 The detector's column shift register (1,792 flops) is clocked on every scored
 column, where the held word that it replaces was loaded once per 32 columns.

@@ -131,7 +131,7 @@ been routed to the end, so every sign-off figure is still run 19's.
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
 | Power | | 90.634 mW at TT on the full-load workload, 58.27 mW of it in the macros | run 19, full `signoff run` |
-| Power ratios (own check) | standard-cell power with no frame at most 15%, at one camera's rate at most 40% of full load | fail: 30.9% with no frame and 41.7% at one camera's rate (9.99, 13.50 and 32.37 mW of cells); with no frame the clock tree takes 6.38 mW and the flops 3.09 mW. Estimated on the tree of run 25 (placement parasitics, OpenSTA at TT with the bench's activity): 10.3% and 27.8% | run 19 final, `make power_check`; run 25 estimate |
+| Power ratios (own check) | standard-cell power with no frame at most 15%, at one camera's rate at most 40% of full load, each over at most 50,000 cycles | with no frame, fail: 30.9% (9.99 of 32.37 mW of cells, the clock tree 6.38 mW and the flops 3.09 mW), estimated 10.3% on the tree of run 25 (placement parasitics, OpenSTA at TT with the bench's activity). At one camera's rate not yet measured with the `power_camera` window of c0 rows 20 to 23 in steady state (40,960 cycles). The earlier camera figures came from rows that only fill the line buffers and do not apply | run 19 final, `make power_check`; run 25 estimate |
 
 ## Own checks
 
@@ -179,6 +179,7 @@ The test command is `make ci`. `.ci/run` calls it.
 | `make rebuilt` | the committed views against those just built (`signoff` rebuilt check) |
 | `make ir_sources`, `make ir` | feed points where the chip's M8 pairs cross the M7 pins, and static drop at them |
 | `make bench_bad` | the `row_period` run on `row_period_narrow`, which must fail |
+| `make enable_shares` | the share of edges at which each coarse clock gate is open in the three power windows, from the bench with a probe bound to the enable flops (after `make bench`) |
 | `make clock_probe` | clock figures of a repaired tree on estimates and on a route of the clock nets alone |
 | `make probe_route` | congestion of `PROBE_ROUTE_ODB` (default `placed.odb`): a global route of three iterations with overflow allowed, its table and a picture of the congested gcells |
 
