@@ -71,7 +71,7 @@
       "+test=stalls +seed=1",
       "+test=order",
       "+test=resets",
-      "+test=malformed",
+      "+test=malformed +then=line_errors",
       "+test=cap +then=idle_gap",
       "+test=dense +seed=2",
       "+test=row_period",

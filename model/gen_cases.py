@@ -451,6 +451,33 @@ def idle_gap_case(seed):
     return case
 
 
+# ==============================================================================
+# Short rows at the frame start
+# ==============================================================================
+
+def line_errors_case(seed):
+    case = Case("line_errors", "a TUSER beat that also carries TLAST, then "
+                "a frame of one-beat rows")
+    width, height = 64, 32
+    row = width // model.BEAT_PIXELS
+    thresholds = thresholds_of(20)
+
+    # Dark background, so that zero fill adds no corners of its own
+    base = background(width, height, seed, level=14.0, swing=4.0, noise=3)
+    blobs = place(base, thresholds, [(1, 1, (14, 24)), (0, 2, (12, 24))],
+                  seed, polarity=(1.0,))
+    image = render(base, blobs)
+    beats = model.beats_from_image(image)
+
+    # Row 0 ends after its TUSER beat
+    case.add_frame(image, thresholds, beats=[set_last(beats[0])] + beats[row:])
+
+    # Every row is its first beat alone
+    case.add_frame(image, thresholds,
+                   beats=[set_last(beats[y * row]) for y in range(height)])
+    return case
+
+
 CASES = {
     "sizes":        (sizes_case, 101),
     "wide":         (wide_case, 201),
@@ -464,6 +491,7 @@ CASES = {
     "row_period_narrow": (row_period_narrow_case, 801),
     "idle_gap":     (idle_gap_case, 901),
     "drop_window":  (drop_window_case, 1436),
+    "line_errors":  (line_errors_case, 1501),
 }
 
 

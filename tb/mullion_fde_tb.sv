@@ -1873,6 +1873,20 @@ module mullion_fde_tb;
     join
   endtask
 
+  // --------------------------------------------------------------------------
+  // Short first rows
+  // --------------------------------------------------------------------------
+
+  task automatic test_line_errors();
+    int first;
+    load_case("line_errors");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    first      = instances;
+    for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_EXACT, 1));
+    run_range(first, instances - 1);
+  endtask
+
   // One test, or two in sequence when +then names the second
   task automatic run_test(string name);
     case (name)
@@ -1895,6 +1909,7 @@ module mullion_fde_tb;
       "power_camera": test_power("power_camera", GAP_CAMERA);
       "power_idle":   test_power_idle();
       "idle_gap":     test_idle_gap();
+      "line_errors":  test_line_errors();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
