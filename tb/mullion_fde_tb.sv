@@ -759,10 +759,17 @@ module mullion_fde_tb;
   // APB master
   // --------------------------------------------------------------------------
 
+  // Wait states are allowed only while the register file may still be in reset: during presetn
+  // and at the first rising edges that see it high
+  localparam int APB_READY_TAIL = 8;
+  localparam int APB_WAIT_LIMIT = 16;
+
   logic [31:0] apb_sample_data;
   logic        apb_sample_error;
   realtime     apb_done_time = -1.0;
   int          apb_reset_low = 0;
+  int          apb_high      = 0;
+  int          apb_completed = 0;
   logic        last_presetn  = 1'b0;
   bit          apb_defined   = 0;
 
@@ -772,20 +779,25 @@ module mullion_fde_tb;
     if (presetn && !last_presetn && apb_reset_low < APB_RESET_EDGES)
       fail($sformatf("presetn held low for %0d pclk cycles, under %0d", apb_reset_low, APB_RESET_EDGES));
 
-    if (apb_defined && apb_pready !== 1'b1) fail("apb_pready low");
-    if (apb_psel && apb_penable) begin
+    if (apb_defined && presetn && apb_high >= APB_READY_TAIL && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready low %0d pclk cycles after presetn rose", apb_high));
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
       if (!apb_defined) fail("APB access before the APB outputs are defined");
       apb_sample_data  = apb_prdata;
       apb_sample_error = apb_pslverr;
+      apb_completed++;
     end
 
     apb_reset_low = presetn ? 0 : apb_reset_low + 1;
+    apb_high      = presetn ? apb_high + 1 : 0;
     last_presetn  = presetn;
   end
 
   // Inputs change on falling pclk edges; a transfer that follows another starts at once
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+    int completed;
+    int waits;
     if ($realtime != apb_done_time) @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -796,7 +808,15 @@ module mullion_fde_tb;
     apb_pprot   = 3'(random_below(8));
     @(negedge pclk);
     apb_penable = 1'b1;
+    completed   = apb_completed;
+    waits       = 0;
     @(negedge pclk);
+    while (apb_completed == completed && waits < APB_WAIT_LIMIT) begin
+      waits++;
+      @(negedge pclk);
+    end
+    if (apb_completed == completed)
+      fail($sformatf("%s of 0x%03h not completed after %0d wait states", write ? "write" : "read", address, waits));
     read_data   = apb_sample_data;
     error       = apb_sample_error;
     apb_psel    = 1'b0;
@@ -1874,6 +1894,78 @@ module mullion_fde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // First APB access after presetn
+  // --------------------------------------------------------------------------
+
+  // presetn rises at a falling pclk edge. The access that follows has its setup phase at the
+  // first rising edge that sees presetn high, or one cycle later.
+  localparam logic [31:0] EARLY_SIZE = 32'h0015_0055;
+  localparam logic [31:0] OLD_SIZE   = 32'h0027_003F;
+
+  task automatic pulse_apb_reset(int length, int delay);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (delay) @(negedge pclk);
+    apb_done_time = $realtime;
+  endtask
+
+  task automatic wait_transfer();
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    for (int polls = 0; status[0] && polls < 200; polls++) apb_read(REG_STATUS, status);
+    if (status[0]) fail("configuration transfer never finished after an APB reset");
+  endtask
+
+  task automatic test_apb_first();
+    logic [31:0] data;
+    logic        error;
+    string       when;
+
+    start_up();
+    for (int length = APB_RESET_EDGES; length <= APB_RESET_EDGES + 3; length++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        when = $sformatf("with its setup phase at rising edge %0d with presetn high, after %0d low cycles",
+                         delay + 1, length);
+
+        // Write
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_FRAME_SIZE, 1, EARLY_SIZE, 4'hF, data, error);
+        if (error) fail($sformatf("pslverr on a write of FRAME_SIZE %s", when));
+        apb_read(REG_FRAME_SIZE, data);
+        if (data !== EARLY_SIZE)
+          fail($sformatf("write of 0x%08h to FRAME_SIZE %s completed, yet FRAME_SIZE reads 0x%08h", EARLY_SIZE, when,
+                         data));
+
+        // Read
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_FRAME_SIZE, 0, '0, '0, data, error);
+        if (error) fail($sformatf("pslverr on a read of FRAME_SIZE %s", when));
+        if (data !== RESET_FRAME_SIZE)
+          fail($sformatf("read of FRAME_SIZE %s returns 0x%08h, not the reset value 0x%08h", when, data,
+                         RESET_FRAME_SIZE));
+
+        // COMMIT of the reset-value set, which the idle core applies at once
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_COMMIT, 1, 32'h1, 4'hF, data, error);
+        if (error) fail($sformatf("pslverr on a write of COMMIT %s", when));
+        wait_transfer();
+        pclk_wait(12);
+        apb_expect(REG_APPLIED_SIZE, RESET_FRAME_SIZE, $sformatf("COMMIT %s", when));
+        apb_expect(REG_APPLIED_CAP,  RESET_KP_CAP,     $sformatf("COMMIT %s", when));
+      end
+    end
+    committed[0] = RESET_FRAME_SIZE;
+    committed[1] = RESET_THRESH_LO;
+    committed[2] = RESET_THRESH_HI;
+    committed[3] = RESET_KP_CAP;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Short first rows
   // --------------------------------------------------------------------------
 
@@ -1896,10 +1988,13 @@ module mullion_fde_tb;
       "order":        test_order();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
+      "apb_first":    test_apb_first();
       "resets": begin
         test_reset_core();
         @(negedge clk);
         test_reset_apb();
+        @(negedge clk);
+        test_apb_first();
       end
       "row_period":   test_row_period();
       "malformed":    test_malformed();
