@@ -14,7 +14,7 @@ module mullion_fde_tb;
   localparam int RECORD_DEPTH = 4096;
   localparam int FRAME_DEPTH  = 64;
   localparam int META_DEPTH   = 3 + 9 * FRAME_DEPTH;
-  localparam int INSTANCES    = 24;
+  localparam int INSTANCES    = 64;
 
   // Low edges by which each domain's outputs hold their reset values
   localparam int CORE_RESET_EDGES = 8;
@@ -1894,6 +1894,84 @@ module mullion_fde_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset phases
+  // --------------------------------------------------------------------------
+
+  // rst_n changes on falling clk edges, so a pclk period holds ten reset phases. Each reset
+  // cuts a frame a few rows in, and the same frame then runs again from the committed set.
+  localparam int PCLK_PHASES    = 10;
+  localparam int SWEEP_CUT_ROW  = 4;
+  localparam int SWEEP_OPEN_MAX = 4000;
+
+  realtime reset_offset_ns = 0.0;
+
+  task automatic cut_by_core_reset(int i, int phase, int length);
+    realtime edge_ns;
+    @(posedge pclk);
+    edge_ns = $realtime;
+    repeat (phase + 1) @(negedge clk);
+    reset_offset_ns = $realtime - edge_ns;
+    abort_request   = 1;
+    inst_aborted[i] = 1;
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n         = 1'b1;
+    abort_request = 0;
+  endtask
+
+  // A frame that does not open in time is reported, and a COMMIT then lets the sweep go on
+  task automatic wait_reopen(int i, int length);
+    longint      start;
+    logic [31:0] status;
+    start = cycle;
+    while (!inst_opened[i] && cycle - start < SWEEP_OPEN_MAX) @(negedge clk);
+    if (inst_opened[i]) return;
+    apb_read(REG_STATUS, status);
+    fail($sformatf("no frame opened within %0d cycles of a core reset of %0d cycles that began %.2f ns after a rising pclk edge (s_axis_tready %0b, STATUS 0x%08h)",
+                   SWEEP_OPEN_MAX, length, reset_offset_ns, s_axis_tready, status));
+    apb_write(REG_COMMIT, 32'h1);
+  endtask
+
+  task automatic test_reset_sweep();
+    int f;
+    int cut;
+    int again;
+
+    load_case("sizes");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    f = smallest_frame(0);
+    again = add_instance(f, MODE_EXACT, 1);
+    run_range(again, again);
+
+    for (int length = CORE_RESET_EDGES; length <= CORE_RESET_EDGES + 1; length++) begin
+      for (int phase = 0; phase < PCLK_PHASES; phase++) begin
+        cut = add_instance(f, MODE_EXACT, 0);
+        config_done = cut + 1;
+        fork
+          drive_instance(cut, 0);
+          begin
+            wait (inst_opened[cut] && s_instance == cut && s_position >= SWEEP_CUT_ROW * s_words);
+            cut_by_core_reset(cut, phase, length);
+          end
+        join
+
+        again = add_instance(f, MODE_EXACT, 0);
+        committed_frame = -1;
+        config_done     = again + 1;
+        fork
+          drive_instance(again, 1);
+          begin
+            wait_reopen(again, length);
+            registers_open(again);
+            snapshot_wait(again);
+          end
+        join
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // First APB access after presetn
   // --------------------------------------------------------------------------
 
@@ -1988,6 +2066,7 @@ module mullion_fde_tb;
       "order":        test_order();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
+      "reset_sweep":  test_reset_sweep();
       "apb_first":    test_apb_first();
       "resets": begin
         test_reset_core();
@@ -1995,6 +2074,7 @@ module mullion_fde_tb;
         test_reset_apb();
         @(negedge clk);
         test_apb_first();
+        test_reset_sweep();
       end
       "row_period":   test_row_period();
       "malformed":    test_malformed();
