@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=sizes",
       "+test=throughput",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +then=pauses",
       "+test=order",
       "+test=resets",
       "+test=malformed +then=line_errors",

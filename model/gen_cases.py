@@ -478,6 +478,22 @@ def line_errors_case(seed):
     return case
 
 
+# ==============================================================================
+# Input pauses
+# ==============================================================================
+
+def pauses_case(seed):
+    case = Case("pauses", "sparse frames with isolated features in c0, d0 "
+                "and c1 at low thresholds, for long input pauses")
+    thresholds = thresholds_of(12)
+    targets = [(2, 1, None), (1, 2, None), (0, 3, None)]
+    for frame in range(2):
+        base = background(92, 50, seed + frame)
+        blobs = place(base, thresholds, targets, seed + frame)
+        case.add_frame(render(base, blobs), thresholds)
+    return case
+
+
 CASES = {
     "sizes":        (sizes_case, 101),
     "wide":         (wide_case, 201),
@@ -492,6 +508,7 @@ CASES = {
     "idle_gap":     (idle_gap_case, 901),
     "drop_window":  (drop_window_case, 1436),
     "line_errors":  (line_errors_case, 1501),
+    "pauses":       (pauses_case, 1001),
 }
 
 

@@ -65,6 +65,7 @@ module mullion_fde_tb;
   localparam int GAP_NONE    = 0;
   localparam int GAP_RANDOM  = 1;
   localparam int GAP_CAMERA  = 2;
+  localparam int GAP_PAUSES  = 3;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -902,12 +903,33 @@ module mullion_fde_tb;
   int     stray_beats      = 0;
   longint stray_cycle      = 0;
   longint stray_user_cycle = 0;
+  int     pause_row        = 0;
+
+  // Pause length in clk cycles, taken before every second to fifth row. The rows come from a
+  // generator of their own, so that APB traffic does not move them.
+  localparam int PAUSE_CYCLES = 2000;
+
+  logic [31:0] pause_state = 32'h1;
+
+  function automatic int pause_interval();
+    pause_state ^= pause_state << 13;
+    pause_state ^= pause_state >> 17;
+    pause_state ^= pause_state << 5;
+    return 2 + int'(pause_state % 4);
+  endfunction
 
   // One camera of four at 120 fps gives a 1280x800 frame every 8.3 ms, or one beat in 32 cycles
-  function automatic int pixel_gap(int row);
+  function automatic int pixel_gap(int row, int word);
     case (gap_mode)
       GAP_RANDOM:  return (random_below(10) < 7) ? 0 : 1 + random_below(6);
       GAP_CAMERA:  return (row < 12) ? 31 : 0;
+      GAP_PAUSES: begin
+        if (word != 0) return 0;
+        if (row == 0) pause_row = pause_interval();
+        if (row != pause_row) return 0;
+        pause_row += pause_interval();
+        return PAUSE_CYCLES;
+      end
       default:     return 0;
     endcase
   endfunction
@@ -943,7 +965,7 @@ module mullion_fde_tb;
 
     for (int b = frame_begin[f]; b < frame_end[f]; b++) begin
       position = b - frame_begin[f];
-      gap = pixel_gap(position / s_words);
+      gap = pixel_gap(position / s_words, position % s_words);
       if (i == pause_instance && position == pause_beat) gap += pause_cycles;
       if (gap > 0) begin
         idle_port();
@@ -2044,8 +2066,30 @@ module mullion_fde_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Short first rows
+  // Input pauses and short first rows
   // --------------------------------------------------------------------------
+
+  // Pause rows of each case frame
+  localparam logic [31:0] PAUSE_SEED [2] = '{32'd1, 32'd7};
+
+  task automatic test_pauses();
+    int first;
+    load_case("pauses");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    gap_mode   = GAP_PAUSES;
+    first      = instances;
+    for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_EXACT, 1));
+    watchdog_cycles = cycle + 600000;
+    fork
+      for (int i = first; i < instances; i++) begin
+        pause_state = PAUSE_SEED[inst_case[i]];
+        drive_instance(i, 0);
+      end
+      registers_range(first, instances - 1);
+    join
+    gap_mode = GAP_NONE;
+  endtask
 
   task automatic test_line_errors();
     int first;
@@ -2084,6 +2128,7 @@ module mullion_fde_tb;
       "power_camera": test_power("power_camera", GAP_CAMERA);
       "power_idle":   test_power_idle();
       "idle_gap":     test_idle_gap();
+      "pauses":       test_pauses();
       "line_errors":  test_line_errors();
       default:        fail($sformatf("unknown test %s", name));
     endcase
