@@ -760,8 +760,8 @@ module mullion_fde_tb;
   // APB master
   // --------------------------------------------------------------------------
 
-  // Wait states are allowed only while the register file may still be in reset: during presetn
-  // and at the first rising edges that see it high
+  // Wait states are allowed only while presetn is low and at the first rising edges that see it
+  // high, when the register file may still be in reset
   localparam int APB_READY_TAIL = 8;
   localparam int APB_WAIT_LIMIT = 16;
 
