@@ -264,10 +264,11 @@ Reset            Effect
 ``rst_n`` alone  The engine, its queues and the record FIFO are cleared, a record
                  in flight is cut off, and the frame number returns to 0.
                  ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the APB
-                 domain has sent the committed set again, which it does when it
-                 sees the core leave reset. Registers keep their values, and an
-                 access to the core copies (offsets 0x040 to 0x07F) during the
-                 reset ends with ``apb_pslverr``.
+                 domain has sent the committed set again. The core holds its
+                 reset state until the APB domain has seen it, so the set is
+                 sent again after every reset, however short. Registers keep
+                 their values, and an access to the core copies (offsets 0x040
+                 to 0x07F) during the reset ends with ``apb_pslverr``.
 ``presetn``      The held and committed sets and the core copies return to their
 alone            reset values, and the reset-value set is sent to the core when the
                  domain leaves reset. The engine keeps running with its applied set

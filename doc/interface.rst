@@ -147,6 +147,12 @@ Registers marked core are copies of core state in the APB domain. An access to
 offsets 0x040 to 0x07F while the core domain is in reset ends with
 ``apb_pslverr`` and returns 0. No other access gives an error.
 
+STATUS bit 1 and this error response follow the core reset through a
+handshake. The core holds its reset state until the APB domain has seen it,
+so every core reset shows in bit 1, however short it is. Bit 1 rises within 8
+``pclk`` cycles after ``rst_n`` falls and clears within 12 ``pclk`` cycles
+after ``rst_n`` rises.
+
 4.1 Configuration transfer
 --------------------------
 

@@ -743,9 +743,17 @@ handshake through ``sync_2ff``: the committed configuration toward ``clk`` and
 the report (applied set and counter snapshot) toward ``pclk``. The data stays
 in its launch flops until the acknowledge returns, and is captured only after
 the synchronized request, so it is a qualified crossing. Its paths are bounded
-by one ``clk`` period in the constraints. The core reset state also crosses to
-``pclk`` through a ``sync_2ff`` for the error response and the repeated
-transfer.
+by one ``clk`` period in the constraints.
+
+The core reset state crosses to ``pclk`` as a flag on ``clk`` with a four-phase
+handshake of its own, because a legal reset of 8 ``clk`` cycles can fall
+between two ``pclk`` edges. The reset sets the flag, which rises only while the
+acknowledge is low and falls only once the acknowledge is high and the reset
+has ended. A reset that comes while the previous acknowledge is still high is
+kept in a second flop and raises the flag once the acknowledge has fallen. The
+flag and its acknowledge each pass a ``sync_2ff``. In the APB domain the flag
+gives STATUS bit 1 and the error response of the core copies, and its fall
+starts the repeated transfer of the committed set.
 
 6.4 Test
 --------

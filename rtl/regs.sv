@@ -107,6 +107,7 @@ module regs
 
   logic         cfg_ack_q;
   logic         report_req_q;
+  logic         core_reset_q;
   config_t      cfg_q;
   report_bank_t report_bank_q;
 
@@ -140,13 +141,16 @@ module regs
 
   sync_2ff #(.WIDTH(1)) u_sync_core_reset (
     .clk (pclk),
-    .d   (rst),
+    .d   (core_reset_q),
     .q   (core_in_reset)
   );
 
+  // core_in_reset_q is also the acknowledge of the core's reset flag. It is
+  // held low in reset, so that the flag is set by the first core reset even
+  // from an unknown state.
   always_ff @(posedge pclk) begin
     if (prst) begin
-      core_in_reset_q <= 1'b1;
+      core_in_reset_q <= 1'b0;
     end else begin
       core_in_reset_q <= core_in_reset;
     end
@@ -454,6 +458,34 @@ module regs
   // ==========================================================================
   // Core domain
   // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Core reset flag
+  // --------------------------------------------------------------------------
+
+  // A legal core reset can fall between two pclk edges, so the flag keeps it
+  // as a four-phase request: it rises only while the acknowledge is low and
+  // falls only once the acknowledge is high and the reset has ended. A reset
+  // that comes while the acknowledge of the previous one is still high is
+  // kept in core_reset_late_q until the acknowledge has fallen.
+  logic core_reset_late_q;
+  logic core_reset_seen;
+
+  sync_2ff #(.WIDTH(1)) u_sync_core_reset_ack (
+    .clk (clk),
+    .d   (core_in_reset_q),
+    .q   (core_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_seen) begin
+      core_reset_q      <= core_reset_q || core_reset_late_q || rst;
+      core_reset_late_q <= 1'b0;
+    end else begin
+      core_reset_q      <= core_reset_q && rst;
+      core_reset_late_q <= (core_reset_late_q || rst) && !(core_reset_q && rst);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Configuration receive
