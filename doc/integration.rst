@@ -117,8 +117,8 @@ east  m_axis_tdata[127:100, 89:10, 8:0]  output  M4     117   86.796 to 97.932
 ====  =================================  ======  =====  ====  ==================
 
 ``apb_paddr[1:0]`` and ``apb_pprot`` are not read by the logic, so the pin
-placer left them at the south-east corner. ``apb_pready`` is tied high. The
-scan inputs stand at the north end of the west edge.
+placer left them at the south-east corner. The scan inputs stand at the
+north end of the west edge.
 
 5 Supply
 ========
@@ -272,8 +272,10 @@ Reset            Effect
 ``presetn``      The held and committed sets and the core copies return to their
 alone            reset values, and the reset-value set is sent to the core when the
                  domain leaves reset. The engine keeps running with its applied set
-                 and takes the new one at its next frame. ``apb_pready`` stays high,
-                 and an access during the reset is not defined.
+                 and takes the new one at its next frame. ``apb_pready`` is low
+                 during the reset and for four ``pclk`` cycles after
+                 ``presetn`` rises, so an access begun then ends only once the
+                 register file has left reset.
 ===============  ==================================================================
 
 8 Scan
@@ -342,8 +344,8 @@ apb_psel          setup, hold       336.4, -13.3     186.0, 9.6
 
 Each model has 388 arcs and the same ones at both corners. Eight ports have
 none: ``scan_en`` and ``test_mode``, which the ``func`` mode holds at 0,
-``apb_pready``, which is tied high, and ``apb_paddr[1:0]`` and ``apb_pprot``,
-which no logic reads. The Liberty area is the area of the cells and macros
+``apb_pready``, which the run 19 netlist ties high, and ``apb_paddr[1:0]``
+and ``apb_pprot``, which no logic reads. The Liberty area is the area of the cells and macros
 (55,423 um2), not of the outline. ``write_timing_model`` lists VDD and VSS as
 signal inputs, and ``flow/timing_model.tcl`` takes them out, so the models
 carry no supply pins, like the netlist without supplies.

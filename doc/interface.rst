@@ -39,7 +39,7 @@ apb_pwdata          in    32     pclk    write data
 apb_pstrb           in    4      pclk    write byte strobes
 apb_pprot           in    3      pclk    protection type, ignored
 apb_prdata          out   32     pclk    read data
-apb_pready          out   1      pclk    always 1 (no wait states)
+apb_pready          out   1      pclk    ready, low in and just after the APB reset
 apb_pslverr         out   1      pclk    error response
 scan_en             in    1              scan shift enable, 0 in functional mode
 test_mode           in    1              test mode, 0 in functional mode
@@ -54,7 +54,8 @@ changes. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 for 8 ``clk`` cycles after ``presetn`` has been low for 4 ``pclk`` cycles, so
 that the handshake state of the APB domain is defined before the core leaves
 reset. In test mode the synchronizers are bypassed. ``apb_prdata`` is defined
-only in the access phase of a read, as APB4 requires.
+only in the last cycle of a read's access phase, when ``apb_pready`` is high,
+as APB4 requires.
 
 Outputs are not defined at power-up or early in a reset. The ``clk`` domain's
 outputs take their reset values by the eighth rising edge of ``clk`` with
@@ -201,8 +202,11 @@ rst_n alone          Engine, queues and record FIFO cleared, frame number 0,
 presetn alone        Held and committed sets and the SNAP copies return to their
                      reset values. The engine keeps running with its applied set,
                      and receives the reset-value set for its next frame.
-                     ``apb_pready`` is high and an access during the reset is not
-                     defined.
+                     ``apb_pready`` is low during the reset and rises at the
+                     fourth rising edge of ``pclk`` after ``presetn`` rises (the
+                     fifth if the synchronizer resolves late). An access begun
+                     before then waits, and ends on registers out of reset.
+                     No other access has wait states.
 ===================  ============================================================
 
 Every clock gate is held open while its domain is in reset, so that the

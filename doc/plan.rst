@@ -735,6 +735,13 @@ edge after ``rst_n`` falls. The reset must last at least 8 ``clk`` cycles
 (two synchronizer stages, one copy stage, the coarse and the fine enable
 stage, and margin) and 4 ``pclk`` cycles.
 
+``apb_pready`` is a flop that follows the APB reset copy one edge later, so
+it is low while the copy is asserted and for one cycle after. An access begun
+in the reset tail then ends only after every bank of ``regs`` has left reset,
+and its read data and error response are registered in that extra cycle.
+Read data and the gate enables of the held and committed sets are taken in
+the setup phase and in each wait state.
+
 6.3 Crossings
 -------------
 

@@ -162,15 +162,28 @@ module regs
   // Access decode
   // --------------------------------------------------------------------------
 
+  // PREADY stays low in reset and for one cycle after it, so that an access
+  // begun in the reset tail ends only once every bank has left reset and its
+  // read data has been taken after the reset.
+  logic ready_q;
+
+  always_ff @(posedge pclk) begin
+    ready_q <= !prst;
+  end
+
+  // access_lead marks the setup phase and each wait state, the cycles whose
+  // next edge can end the access.
   logic [9:0] word_addr;
-  logic       setup_phase;
+  logic       access_end;
+  logic       access_lead;
   logic       write_access;
   logic       held_addr;
   logic       core_addr;
 
   assign word_addr    = apb_paddr[11:2];
-  assign setup_phase  = apb_psel && !apb_penable;
-  assign write_access = apb_psel && apb_penable && apb_pwrite;
+  assign access_end   = apb_psel && apb_penable && ready_q;
+  assign access_lead  = apb_psel && !access_end;
+  assign write_access = access_end && apb_pwrite;
   assign held_addr    = (word_addr >= ADDR_FRAME_SIZE) && (word_addr <= ADDR_KP_CAP);
   assign core_addr    = (word_addr >= 10'h010) && (word_addr <= 10'h01F);
 
@@ -263,8 +276,8 @@ module regs
   logic copy_enable_q;
 
   always_ff @(posedge pclk) begin
-    held_enable_q      <= prst || (setup_phase && apb_pwrite && held_addr);
-    committed_enable_q <= prst || (setup_phase && apb_pwrite && (word_addr == ADDR_COMMIT));
+    held_enable_q      <= prst || (access_lead && apb_pwrite && held_addr);
+    committed_enable_q <= prst || (access_lead && apb_pwrite && (word_addr == ADDR_COMMIT));
     copy_enable_q      <= prst || report_capture_next;
   end
 
@@ -428,17 +441,16 @@ module regs
 
   assign core_error = core_addr && core_in_reset;
 
-  // Read data and the error response are registered in the setup phase, so
-  // that the 4.5 ns budgets at both ends of the APB leave a full flop-to-port
-  // path instead of a combinational path from the address.
+  // Read data and the error response are registered in the setup phase and in
+  // each wait state, so that the 4.5 ns budgets at both ends of the APB leave
+  // a full flop-to-port path instead of a combinational path from the address.
   logic [31:0] prdata_q;
   logic        pslverr_q;
 
-  // The read data has no reset: an access in the first cycles after presetn
-  // rises still falls inside the synchronized reset, and must read the reset
-  // values. The error response is reset, so that it is never unknown.
+  // The read data has no reset, as it is defined only at the end of a read.
+  // The error response is reset, so that it is never unknown.
   always_ff @(posedge pclk) begin
-    if (setup_phase) begin
+    if (access_lead) begin
       prdata_q <= (!apb_pwrite && !core_error) ? read_data : '0;
     end
   end
@@ -446,13 +458,13 @@ module regs
   always_ff @(posedge pclk) begin
     if (prst) begin
       pslverr_q <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (access_lead) begin
       pslverr_q <= core_error;
     end
   end
 
   assign apb_prdata  = prdata_q;
-  assign apb_pready  = 1'b1;
+  assign apb_pready  = ready_q;
   assign apb_pslverr = pslverr_q;
 
   // ==========================================================================
