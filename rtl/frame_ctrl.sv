@@ -361,12 +361,21 @@ module frame_ctrl
   logic [COUNTERS-1:0][1:0]  increment;
   logic [COUNTERS-1:0][15:0] count_q;
   logic [COUNTERS-1:0][15:0] count_next;
+  logic                      start_line_error_q;
+
+  // A line error on a TUSER beat that also carries TLAST comes in the
+  // frame_start cycle, while the counter gate is still closed. It is held one
+  // cycle on the free clock and counted at the clear. No other event can come
+  // in that cycle, as the check at the end of this module asserts.
+  always_ff @(posedge clk) begin
+    start_line_error_q <= frame_start && ev_line_error;
+  end
 
   assign increment[EMITTED]    = 2'(ev_emitted);
   assign increment[CAPPED]     = 2'(ev_capped);
   assign increment[LATE_KP]    = 2'(ev_kq_overflow) + 2'(ev_drop_keypoint);
   assign increment[LATE_CAND]  = 2'(ev_cand_overflow) + 2'(ev_cand_adjacent_drop) + 2'(ev_drop_candidate);
-  assign increment[LINE_ERR]   = 2'(ev_line_error);
+  assign increment[LINE_ERR]   = 2'(ev_line_error) + 2'(start_line_error_q);
   assign increment[FRAME_ERR]  = 2'(ev_frame_error);
   assign increment[CANDIDATES] = 2'(ev_candidate);
 
@@ -436,6 +445,9 @@ module frame_ctrl
     may_open_history_q <= {may_open_history_q[0], may_open_q};
     if (!rst) begin
       assert (!frame_start || may_open_history_q[1]);
+      assert (!frame_start || !(ev_frame_error || ev_candidate || ev_cand_overflow || ev_cand_adjacent_drop
+                                || ev_kq_overflow || ev_drop_candidate || ev_drop_keypoint || ev_emitted
+                                || ev_capped));
     end
   end
 
