@@ -68,10 +68,10 @@
     "plusargs": [
       "+test=sizes",
       "+test=throughput",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=1 +then=pauses",
       "+test=order",
       "+test=resets",
-      "+test=malformed",
+      "+test=malformed +then=line_errors",
       "+test=cap +then=idle_gap",
       "+test=dense +seed=2",
       "+test=row_period",

@@ -14,7 +14,7 @@ module mullion_fde_tb;
   localparam int RECORD_DEPTH = 4096;
   localparam int FRAME_DEPTH  = 64;
   localparam int META_DEPTH   = 3 + 9 * FRAME_DEPTH;
-  localparam int INSTANCES    = 24;
+  localparam int INSTANCES    = 64;
 
   // Low edges by which each domain's outputs hold their reset values
   localparam int CORE_RESET_EDGES = 8;
@@ -65,6 +65,7 @@ module mullion_fde_tb;
   localparam int GAP_NONE    = 0;
   localparam int GAP_RANDOM  = 1;
   localparam int GAP_CAMERA  = 2;
+  localparam int GAP_PAUSES  = 3;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -759,10 +760,17 @@ module mullion_fde_tb;
   // APB master
   // --------------------------------------------------------------------------
 
+  // Wait states are allowed only while presetn is low and at the first rising edges that see it
+  // high, when the register file may still be in reset
+  localparam int APB_READY_TAIL = 8;
+  localparam int APB_WAIT_LIMIT = 16;
+
   logic [31:0] apb_sample_data;
   logic        apb_sample_error;
   realtime     apb_done_time = -1.0;
   int          apb_reset_low = 0;
+  int          apb_high      = 0;
+  int          apb_completed = 0;
   logic        last_presetn  = 1'b0;
   bit          apb_defined   = 0;
 
@@ -772,20 +780,25 @@ module mullion_fde_tb;
     if (presetn && !last_presetn && apb_reset_low < APB_RESET_EDGES)
       fail($sformatf("presetn held low for %0d pclk cycles, under %0d", apb_reset_low, APB_RESET_EDGES));
 
-    if (apb_defined && apb_pready !== 1'b1) fail("apb_pready low");
-    if (apb_psel && apb_penable) begin
+    if (apb_defined && presetn && apb_high >= APB_READY_TAIL && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready low %0d pclk cycles after presetn rose", apb_high));
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
       if (!apb_defined) fail("APB access before the APB outputs are defined");
       apb_sample_data  = apb_prdata;
       apb_sample_error = apb_pslverr;
+      apb_completed++;
     end
 
     apb_reset_low = presetn ? 0 : apb_reset_low + 1;
+    apb_high      = presetn ? apb_high + 1 : 0;
     last_presetn  = presetn;
   end
 
   // Inputs change on falling pclk edges; a transfer that follows another starts at once
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [31:0] read_data, output logic error);
+    int completed;
+    int waits;
     if ($realtime != apb_done_time) @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -796,7 +809,15 @@ module mullion_fde_tb;
     apb_pprot   = 3'(random_below(8));
     @(negedge pclk);
     apb_penable = 1'b1;
+    completed   = apb_completed;
+    waits       = 0;
     @(negedge pclk);
+    while (apb_completed == completed && waits < APB_WAIT_LIMIT) begin
+      waits++;
+      @(negedge pclk);
+    end
+    if (apb_completed == completed)
+      fail($sformatf("%s of 0x%03h not completed after %0d wait states", write ? "write" : "read", address, waits));
     read_data   = apb_sample_data;
     error       = apb_sample_error;
     apb_psel    = 1'b0;
@@ -882,12 +903,33 @@ module mullion_fde_tb;
   int     stray_beats      = 0;
   longint stray_cycle      = 0;
   longint stray_user_cycle = 0;
+  int     pause_row        = 0;
+
+  // Pause length in clk cycles, taken before every second to fifth row. The rows come from a
+  // generator of their own, so that APB traffic does not move them.
+  localparam int PAUSE_CYCLES = 2000;
+
+  logic [31:0] pause_state = 32'h1;
+
+  function automatic int pause_interval();
+    pause_state ^= pause_state << 13;
+    pause_state ^= pause_state >> 17;
+    pause_state ^= pause_state << 5;
+    return 2 + int'(pause_state % 4);
+  endfunction
 
   // One camera of four at 120 fps gives a 1280x800 frame every 8.3 ms, or one beat in 32 cycles
-  function automatic int pixel_gap(int row);
+  function automatic int pixel_gap(int row, int word);
     case (gap_mode)
       GAP_RANDOM:  return (random_below(10) < 7) ? 0 : 1 + random_below(6);
       GAP_CAMERA:  return (row < 12) ? 31 : 0;
+      GAP_PAUSES: begin
+        if (word != 0) return 0;
+        if (row == 0) pause_row = pause_interval();
+        if (row != pause_row) return 0;
+        pause_row += pause_interval();
+        return PAUSE_CYCLES;
+      end
       default:     return 0;
     endcase
   endfunction
@@ -923,7 +965,7 @@ module mullion_fde_tb;
 
     for (int b = frame_begin[f]; b < frame_end[f]; b++) begin
       position = b - frame_begin[f];
-      gap = pixel_gap(position / s_words);
+      gap = pixel_gap(position / s_words, position % s_words);
       if (i == pause_instance && position == pause_beat) gap += pause_cycles;
       if (gap > 0) begin
         idle_port();
@@ -1873,6 +1915,192 @@ module mullion_fde_tb;
     join
   endtask
 
+  // --------------------------------------------------------------------------
+  // Core reset phases
+  // --------------------------------------------------------------------------
+
+  // rst_n changes on falling clk edges, so a pclk period holds ten reset phases. Each reset
+  // cuts a frame a few rows in, and the same frame then runs again from the committed set.
+  localparam int PCLK_PHASES    = 10;
+  localparam int SWEEP_CUT_ROW  = 4;
+  localparam int SWEEP_OPEN_MAX = 4000;
+
+  realtime reset_offset_ns = 0.0;
+
+  task automatic cut_by_core_reset(int i, int phase, int length);
+    realtime edge_ns;
+    @(posedge pclk);
+    edge_ns = $realtime;
+    repeat (phase + 1) @(negedge clk);
+    reset_offset_ns = $realtime - edge_ns;
+    abort_request   = 1;
+    inst_aborted[i] = 1;
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n         = 1'b1;
+    abort_request = 0;
+  endtask
+
+  // A frame that does not open in time is reported, and a COMMIT then lets the sweep go on
+  task automatic wait_reopen(int i, int length);
+    longint      start;
+    logic [31:0] status;
+    start = cycle;
+    while (!inst_opened[i] && cycle - start < SWEEP_OPEN_MAX) @(negedge clk);
+    if (inst_opened[i]) return;
+    apb_read(REG_STATUS, status);
+    fail($sformatf("no frame opened within %0d cycles of a core reset of %0d cycles that began %.2f ns after a rising pclk edge (s_axis_tready %0b, STATUS 0x%08h)",
+                   SWEEP_OPEN_MAX, length, reset_offset_ns, s_axis_tready, status));
+    apb_write(REG_COMMIT, 32'h1);
+  endtask
+
+  task automatic test_reset_sweep();
+    int f;
+    int cut;
+    int again;
+
+    load_case("sizes");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    f = smallest_frame(0);
+    again = add_instance(f, MODE_EXACT, 1);
+    run_range(again, again);
+
+    for (int length = CORE_RESET_EDGES; length <= CORE_RESET_EDGES + 1; length++) begin
+      for (int phase = 0; phase < PCLK_PHASES; phase++) begin
+        cut = add_instance(f, MODE_EXACT, 0);
+        config_done = cut + 1;
+        fork
+          drive_instance(cut, 0);
+          begin
+            wait (inst_opened[cut] && s_instance == cut && s_position >= SWEEP_CUT_ROW * s_words);
+            cut_by_core_reset(cut, phase, length);
+          end
+        join
+
+        again = add_instance(f, MODE_EXACT, 0);
+        committed_frame = -1;
+        config_done     = again + 1;
+        fork
+          drive_instance(again, 1);
+          begin
+            wait_reopen(again, length);
+            registers_open(again);
+            snapshot_wait(again);
+          end
+        join
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First APB access after presetn
+  // --------------------------------------------------------------------------
+
+  // presetn rises at a falling pclk edge. The access that follows has its setup phase at the
+  // first rising edge that sees presetn high, or one cycle later.
+  localparam logic [31:0] EARLY_SIZE = 32'h0015_0055;
+  localparam logic [31:0] OLD_SIZE   = 32'h0027_003F;
+
+  task automatic pulse_apb_reset(int length, int delay);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (delay) @(negedge pclk);
+    apb_done_time = $realtime;
+  endtask
+
+  task automatic wait_transfer();
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    for (int polls = 0; status[0] && polls < 200; polls++) apb_read(REG_STATUS, status);
+    if (status[0]) fail("configuration transfer never finished after an APB reset");
+  endtask
+
+  task automatic test_apb_first();
+    logic [31:0] data;
+    logic        error;
+    string       when;
+
+    start_up();
+    for (int length = APB_RESET_EDGES; length <= APB_RESET_EDGES + 3; length++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        when = $sformatf("with its setup phase at rising edge %0d with presetn high, after %0d low cycles",
+                         delay + 1, length);
+
+        // Write
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_FRAME_SIZE, 1, EARLY_SIZE, 4'hF, data, error);
+        if (error) fail($sformatf("pslverr on a write of FRAME_SIZE %s", when));
+        apb_read(REG_FRAME_SIZE, data);
+        if (data !== EARLY_SIZE)
+          fail($sformatf("write of 0x%08h to FRAME_SIZE %s completed, yet FRAME_SIZE reads 0x%08h", EARLY_SIZE, when,
+                         data));
+
+        // Read
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_FRAME_SIZE, 0, '0, '0, data, error);
+        if (error) fail($sformatf("pslverr on a read of FRAME_SIZE %s", when));
+        if (data !== RESET_FRAME_SIZE)
+          fail($sformatf("read of FRAME_SIZE %s returns 0x%08h, not the reset value 0x%08h", when, data,
+                         RESET_FRAME_SIZE));
+
+        // COMMIT of the reset-value set, which the idle core applies at once
+        apb_write(REG_FRAME_SIZE, OLD_SIZE);
+        pulse_apb_reset(length, delay);
+        apb_access(REG_COMMIT, 1, 32'h1, 4'hF, data, error);
+        if (error) fail($sformatf("pslverr on a write of COMMIT %s", when));
+        wait_transfer();
+        pclk_wait(12);
+        apb_expect(REG_APPLIED_SIZE, RESET_FRAME_SIZE, $sformatf("COMMIT %s", when));
+        apb_expect(REG_APPLIED_CAP,  RESET_KP_CAP,     $sformatf("COMMIT %s", when));
+      end
+    end
+    committed[0] = RESET_FRAME_SIZE;
+    committed[1] = RESET_THRESH_LO;
+    committed[2] = RESET_THRESH_HI;
+    committed[3] = RESET_KP_CAP;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Input pauses and short first rows
+  // --------------------------------------------------------------------------
+
+  // Pause rows of each case frame
+  localparam logic [31:0] PAUSE_SEED [2] = '{32'd1, 32'd7};
+
+  task automatic test_pauses();
+    int first;
+    load_case("pauses");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    gap_mode   = GAP_PAUSES;
+    first      = instances;
+    for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_EXACT, 1));
+    watchdog_cycles = cycle + 600000;
+    fork
+      for (int i = first; i < instances; i++) begin
+        pause_state = PAUSE_SEED[inst_case[i]];
+        drive_instance(i, 0);
+      end
+      registers_range(first, instances - 1);
+    join
+    gap_mode = GAP_NONE;
+  endtask
+
+  task automatic test_line_errors();
+    int first;
+    load_case("line_errors");
+    start_up();
+    ready_mode = READY_ALWAYS;
+    first      = instances;
+    for (int f = 0; f < frames; f++) void'(add_instance(f, MODE_EXACT, 1));
+    run_range(first, instances - 1);
+  endtask
+
   // One test, or two in sequence when +then names the second
   task automatic run_test(string name);
     case (name)
@@ -1882,10 +2110,15 @@ module mullion_fde_tb;
       "order":        test_order();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
+      "reset_sweep":  test_reset_sweep();
+      "apb_first":    test_apb_first();
       "resets": begin
         test_reset_core();
         @(negedge clk);
         test_reset_apb();
+        @(negedge clk);
+        test_apb_first();
+        test_reset_sweep();
       end
       "row_period":   test_row_period();
       "malformed":    test_malformed();
@@ -1895,6 +2128,8 @@ module mullion_fde_tb;
       "power_camera": test_power("power_camera", GAP_CAMERA);
       "power_idle":   test_power_idle();
       "idle_gap":     test_idle_gap();
+      "pauses":       test_pauses();
+      "line_errors":  test_line_errors();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
