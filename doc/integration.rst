@@ -273,9 +273,9 @@ Reset            Effect
 alone            reset values, and the reset-value set is sent to the core when the
                  domain leaves reset. The engine keeps running with its applied set
                  and takes the new one at its next frame. ``apb_pready`` is low
-                 during the reset and for four ``pclk`` cycles after
-                 ``presetn`` rises, so an access begun then ends only once the
-                 register file has left reset.
+                 during the reset and until the fourth rising edge of ``pclk``
+                 after ``presetn`` rises, so an access begun then ends only once
+                 the register file has left reset.
 ===============  ==================================================================
 
 8 Scan
@@ -345,10 +345,10 @@ apb_psel          setup, hold       336.4, -13.3     186.0, 9.6
 Each model has 388 arcs and the same ones at both corners. Eight ports have
 none: ``scan_en`` and ``test_mode``, which the ``func`` mode holds at 0,
 ``apb_pready``, which the run 19 netlist ties high, and ``apb_paddr[1:0]``
-and ``apb_pprot``, which no logic reads. The Liberty area is the area of the cells and macros
-(55,423 um2), not of the outline. ``write_timing_model`` lists VDD and VSS as
-signal inputs, and ``flow/timing_model.tcl`` takes them out, so the models
-carry no supply pins, like the netlist without supplies.
+and ``apb_pprot``, which no logic reads. The Liberty area is the area of the
+cells and macros (55,423 um2), not of the outline. ``write_timing_model``
+lists VDD and VSS as signal inputs, and ``flow/timing_model.tcl`` takes them
+out, so the models carry no supply pins, like the netlist without supplies.
 
 The block's internal paths are not in the models and are signed off inside
 the block. The ``shift`` mode has no model: the chip times its scan ports
