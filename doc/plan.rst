@@ -749,6 +749,13 @@ edge after ``rst_n`` falls. The reset must last at least 8 ``clk`` cycles
 (two synchronizer stages, one copy stage, the coarse and the fine enable
 stage, and margin) and 4 ``pclk`` cycles.
 
+``apb_pready`` is a flop that follows the APB reset copy one edge later, so
+it is low while the copy is asserted and for one cycle after. An access begun
+in the reset tail then ends only after every bank of ``regs`` has left reset,
+and its read data and error response are registered in that extra cycle.
+Read data and the gate enables of the held and committed sets are taken in
+the setup phase and in each wait state.
+
 6.3 Crossings
 -------------
 
@@ -757,9 +764,17 @@ handshake through ``sync_2ff``: the committed configuration toward ``clk`` and
 the report (applied set and counter snapshot) toward ``pclk``. The data stays
 in its launch flops until the acknowledge returns, and is captured only after
 the synchronized request, so it is a qualified crossing. Its paths are bounded
-by one ``clk`` period in the constraints. The core reset state also crosses to
-``pclk`` through a ``sync_2ff`` for the error response and the repeated
-transfer.
+by one ``clk`` period in the constraints.
+
+The core reset state crosses to ``pclk`` as a flag on ``clk`` with a four-phase
+handshake of its own, because a legal reset of 8 ``clk`` cycles can fall
+between two ``pclk`` edges. The reset sets the flag, which rises only while the
+acknowledge is low and falls only once the acknowledge is high and the reset
+has ended. A reset that comes while the previous acknowledge is still high is
+kept in a second flop and raises the flag once the acknowledge has fallen. The
+flag and its acknowledge each pass a ``sync_2ff``. In the APB domain the flag
+gives STATUS bit 1 and the error response of the core copies, and its fall
+starts the repeated transfer of the committed set.
 
 6.4 Test
 --------
