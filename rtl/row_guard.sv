@@ -66,7 +66,16 @@ module row_guard
 
   localparam int LAYER_WORDS [LAYERS] = '{40, 27, 20, 14, 10, 7};
 
+  localparam int FINER   = 0;
+  localparam int COARSER = 1;
+
   typedef logic [TICK_BITS-1:0] tick_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        in_xscale;
+    logic [10:0] key;
+  } adjacent_t;
 
   typedef struct packed {
     logic        valid;
@@ -91,6 +100,23 @@ module row_guard
     return (a < b) ? a : b;
   endfunction
 
+  // Row y' + 13 of writer layer L for a candidate of row y on one side, by
+  // the mapping of xscale. For a d layer it is left as N y + D/2 + 13 D with
+  // D = 3, for a compare against three times the write row.
+  function automatic logic [10:0] adjacent_key(int layer, int side, row_t row);
+    logic [11:0] y;
+
+    y = 12'(row);
+    if (layer % 2 == 0) begin
+      if (side == COARSER)
+        return 11'((12'd3 * y + 12'd27) >> 1);
+      return 11'((12'd3 * y + 12'd54) >> 2);
+    end
+    if (side == COARSER)
+      return 11'(12'd4 * y + 12'd40);
+    return 11'(12'd2 * y + 12'd40);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Write progress
   // --------------------------------------------------------------------------
@@ -98,10 +124,13 @@ module row_guard
   // A granted word is always the next word of its layer, so progress steps
   // from its own registers. The writers' row and word cross the strip from
   // pix_in and pyramid and are only compared in the checks below.
+  logic [LAYERS-1:0][10:0] wr_row_triple;
+
   always_ff @(posedge clk) begin
     if (rst || frame_open) begin
       wr_row  <= '0;
       wr_word <= '0;
+      wr_row_triple <= '0;
     end else begin
       for (int layer = 0; layer < LAYERS; layer++) begin
         logic write;
@@ -110,6 +139,9 @@ module row_guard
           if (wr_word[layer] == dims.words[layer] - word_t'(1)) begin
             wr_row[layer]  <= wr_row[layer] + row_t'(1);
             wr_word[layer] <= '0;
+            if (layer % 2 == 1) begin
+              wr_row_triple[layer] <= wr_row_triple[layer] + 11'd3;
+            end
           end else begin
             wr_word[layer] <= wr_word[layer] + word_t'(1);
           end
@@ -228,6 +260,41 @@ module row_guard
   end
 
   // --------------------------------------------------------------------------
+  // Stage 1 : oldest candidates of the adjacent layers
+  // --------------------------------------------------------------------------
+
+  // A candidate still needs the rows of both adjacent layers until xscale is
+  // done with it, and xscale drops it as late once either writer has begun
+  // row y' + 13, which takes the slot of row y' - 4. Each writer is therefore
+  // held at word 0 of that row for the oldest candidate on either side.
+  adjacent_t [LAYERS-1:0][1:0] adjacent_q;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int side = FINER; side <= COARSER; side++) begin
+        int   other;
+        logic valid;
+        logic in_xscale;
+        row_t row;
+
+        other     = (side == COARSER) ? layer + 1 : layer - 1;
+        valid     = 1'b0;
+        in_xscale = 1'b0;
+        row       = '0;
+        if (other >= 0 && other < LAYERS) begin
+          in_xscale = xs_item_valid && xs_item_layer == layer_t'(other);
+          valid     = in_xscale || cq_head_valid[other];
+          row       = in_xscale ? xs_item_row : cq_head_row[other];
+        end
+
+        adjacent_q[layer][side].valid     <= valid && !rst;
+        adjacent_q[layer][side].in_xscale <= in_xscale;
+        adjacent_q[layer][side].key       <= adjacent_key(layer, side, row);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Write checks
   // --------------------------------------------------------------------------
 
@@ -235,14 +302,28 @@ module row_guard
   // layer is checked against its own write progress and the pyramid's layer
   // only picks a result. The writers' fields stay off the compare chains,
   // which would not fit a cycle after the wire from pix_in or pyramid.
-  logic [LAYERS-1:0] allowed;
-  logic [LAYERS-1:0] pyr_target;
+  logic [LAYERS-1:0]      own_allowed;
+  logic [LAYERS-1:0][1:0] adjacent_hit;
+  logic [LAYERS-1:0]      allowed;
+  logic [LAYERS-1:0]      pyr_target;
 
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      allowed[layer]    = write_allowed(guard_q[layer].valid, guard_q[layer].own_row, guard_q[layer].low,
-                                        guard_q[layer].high, guard_q[layer].limit, wr_row[layer],
-                                        wr_word[layer]);
+      own_allowed[layer] = write_allowed(guard_q[layer].valid, guard_q[layer].own_row, guard_q[layer].low,
+                                         guard_q[layer].high, guard_q[layer].limit, wr_row[layer],
+                                         wr_word[layer]);
+      for (int side = FINER; side <= COARSER; side++) begin
+        logic        at_row;
+        logic [10:0] excess;
+
+        excess = adjacent_q[layer][side].key - wr_row_triple[layer];
+        if (layer % 2 == 0)
+          at_row = adjacent_q[layer][side].key == 11'(wr_row[layer]);
+        else
+          at_row = excess < 11'd3;
+        adjacent_hit[layer][side] = adjacent_q[layer][side].valid && at_row && wr_word[layer] == '0;
+      end
+      allowed[layer]    = own_allowed[layer] && !(|adjacent_hit[layer]);
       pyr_target[layer] = layer != 0 && pyr_layer == layer_t'(layer);
     end
   end
@@ -398,18 +479,97 @@ module row_guard
   end
 
   // --------------------------------------------------------------------------
+  // Adjacent holds : wait and age
+  // --------------------------------------------------------------------------
+
+  // A writer held for an adjacent candidate waits at word 0, so the age is
+  // that of word 0 of the row before, as for the items of its own layer. A
+  // hold is timed only while it alone stops the writer. The word's stamp is
+  // written two cycles after the write, so a wait counts from its second
+  // cycle on. From holder to drop this path is two stages shorter than that
+  // of the own items, which keeps it inside the GUARD_DELAY of xscale.
+  logic  [LAYERS-1:0][1:0] adjacent_wait_q;
+  logic  [LAYERS-1:0][1:0] adjacent_waited_q;
+  logic  [LAYERS-1:0][1:0] adjacent_xscale_q;
+  tick_t [LAYERS-1:0]      first_word_age_q;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int side = FINER; side <= COARSER; side++) begin
+        adjacent_wait_q[layer][side]   <= !rst && adjacent_hit[layer][side] && own_allowed[layer]
+                                          && wr_row[layer] != dims.height[layer];
+        adjacent_waited_q[layer][side] <= !rst && adjacent_wait_q[layer][side];
+        adjacent_xscale_q[layer][side] <= adjacent_q[layer][side].in_xscale;
+      end
+      first_word_age_q[layer] <= now_q - stamp[int'(LAYER_BASE[layer])];
+    end
+  end
+
+  logic [LAYERS-1:0][1:0] adjacent_expired_q;
+  logic [LAYERS-1:0][1:0] adjacent_expired_xscale_q;
+
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      logic over;
+
+      over = {first_word_age_q[layer], 4'b0000} >= dims.hold[layer];
+      for (int side = FINER; side <= COARSER; side++) begin
+        adjacent_expired_q[layer][side]        <= !rst && adjacent_wait_q[layer][side]
+                                                  && adjacent_waited_q[layer][side] && over;
+        adjacent_expired_xscale_q[layer][side] <= adjacent_xscale_q[layer][side];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Drops
   // --------------------------------------------------------------------------
 
-  // A layer that has dropped waits BLOCK_TIME cycles, longer than the path
-  // from the holder back to stage 3, so that one item gets one pulse.
+  // Drops are arbitrated by the layer of the item, because one candidate
+  // can expire in its own layer and in both adjacent ones. A layer that has
+  // dropped waits BLOCK_TIME cycles, longer than the path from the holder
+  // back to stage 3, so that one item gets one pulse.
   logic [LAYERS-1:0][3:0] block_q;
+  logic [LAYERS-1:0]      adjacent_expired;
+  logic [LAYERS-1:0]      adjacent_expired_xscale;
+  logic [LAYERS-1:0][1:0] drop_holder;
   logic [LAYERS-1:0]      eligible;
   logic [LAYERS-1:0]      pick;
 
+  // Candidates of a layer expire in the writers on either side of it
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_adjacent_drop
+    logic from_finer;
+    logic from_coarser;
+    logic xscale_finer;
+    logic xscale_coarser;
+
+    if (layer > 0) begin : g_finer
+      assign from_finer   = adjacent_expired_q[layer-1][COARSER];
+      assign xscale_finer = adjacent_expired_xscale_q[layer-1][COARSER];
+    end else begin : g_no_finer
+      assign from_finer   = 1'b0;
+      assign xscale_finer = 1'b0;
+    end
+
+    if (layer < LAYERS - 1) begin : g_coarser
+      assign from_coarser   = adjacent_expired_q[layer+1][FINER];
+      assign xscale_coarser = adjacent_expired_xscale_q[layer+1][FINER];
+    end else begin : g_no_coarser
+      assign from_coarser   = 1'b0;
+      assign xscale_coarser = 1'b0;
+    end
+
+    assign adjacent_expired[layer]        = from_finer || from_coarser;
+    assign adjacent_expired_xscale[layer] = from_finer ? xscale_finer : xscale_coarser;
+  end
+
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      eligible[layer] = expired_q[layer] && block_q[layer] == 4'd0;
+      if (expired_q[layer])
+        drop_holder[layer] = expired_holder_q[layer];
+      else
+        drop_holder[layer] = adjacent_expired_xscale[layer] ? HOLDER_XS : HOLDER_CQ;
+      eligible[layer] = (expired_q[layer] || adjacent_expired[layer]) && block_q[layer] == 4'd0;
     end
     pick = eligible & (~eligible + 1'b1);
   end
@@ -429,17 +589,17 @@ module row_guard
       ev_drop_keypoint  <= 1'b0;
       ev_drop_candidate <= 1'b0;
       for (int layer = 0; layer < LAYERS; layer++) begin
-        drop_kq[layer] <= pick[layer] && expired_holder_q[layer] == HOLDER_KQ;
-        drop_cq[layer] <= pick[layer] && expired_holder_q[layer] == HOLDER_CQ;
+        drop_kq[layer] <= pick[layer] && drop_holder[layer] == HOLDER_KQ;
+        drop_cq[layer] <= pick[layer] && drop_holder[layer] == HOLDER_CQ;
         if (pick[layer]) begin
           block_q[layer] <= 4'(BLOCK_TIME);
-          if (expired_holder_q[layer] == HOLDER_DESC) begin
+          if (drop_holder[layer] == HOLDER_DESC) begin
             drop_desc <= 1'b1;
           end
-          if (expired_holder_q[layer] == HOLDER_XS) begin
+          if (drop_holder[layer] == HOLDER_XS) begin
             drop_xs <= 1'b1;
           end
-          if (expired_holder_q[layer] == HOLDER_DESC || expired_holder_q[layer] == HOLDER_KQ) begin
+          if (drop_holder[layer] == HOLDER_DESC || drop_holder[layer] == HOLDER_KQ) begin
             ev_drop_keypoint <= 1'b1;
           end else begin
             ev_drop_candidate <= 1'b1;
