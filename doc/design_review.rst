@@ -30,7 +30,9 @@ No.    Severity  Fix                                                 Covered by
 R1     high      one candidate queue and one keypoint queue per      run ``order``
                  layer, service by readiness and deadline
 R2     high      row guard holds the writer while the oldest item    runs ``stalls`` (burst after a
-                 owns the word, for at most one row time             pause) and ``dense``
+                 of its layer owns the word or an adjacent layer's   pause), ``dense`` and ``pauses``
+                 oldest candidate still needs the row, for at most
+                 one row time
 R3     high      every clock gate forced open while its domain is    run ``reset_core``, gate-level runs
                  in reset                                            from random starts
 R4     medium    held set, commit register, one handshake, applied   runs ``reset_core`` and ``sizes``

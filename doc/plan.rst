@@ -435,12 +435,19 @@ of layer L may be written only when all of these hold:
   or keypoint of L that is in a queue or in service. The oldest item (row r,
   column x) owns words (x - 8) div 32 to (x + 8) div 32 of row r + 9, and
   every word of later rows.
+- No candidate of an adjacent layer still needs the row. The oldest pending
+  candidate of L - 1 and that of L + 1 each own word 0 of row y' + 13 of L
+  and every later word, y' being the candidate's row mapped into L as in
+  3.4. Row y' + 13 takes the slot of row y' - 4, the top row of the
+  candidate's window in L.
 
 The oldest pending item of a layer is the one that ``desc`` serves if it is of
 that layer, else the head of the layer's keypoint queue, else the one that
-``xscale`` serves, else the head of the layer's candidate queue. Items of one
-layer stay in raster order on this path, so that only the oldest needs
-watching.
+``xscale`` serves, else the head of the layer's candidate queue. The oldest
+pending candidate is the one that ``xscale`` serves if it is of that layer,
+else the head of the candidate queue. It stays pending until ``xscale`` has
+finished with it. Items of one layer stay in raster order on this path, so
+that only the oldest needs watching.
 
 An item's patch is complete when word (x + 8) div 32 of row r + 8 has been
 written. The guard stores, for every word of each layer, the cycle at which it
@@ -452,10 +459,15 @@ narrow frame::
 
     H(L) = max(floor(W * m(L) / 32), 1024),    m(L) = 63, 94, 126, 189, 252, 378
 
+A writer that waits at word 0 of row y' + 13 for an adjacent candidate is
+timed in the same way, from the write of word 0 of row y' + 12. When that
+write is H(L) cycles past and no other rule holds the writer, the candidate
+is dropped late and the next candidate of its layer becomes the oldest.
+
 This gives every item a window of one row time, and a layer's writer is never
-held for more than about one row time by the items of one row. Because the
-timer counts from the word of row r + 8 under the item, a held row period is
-H(L) and not H(L) plus the row's write time.
+held for more than about one row time by the items and adjacent candidates of
+one row. Because the timer counts from the word of the row before the held
+one, a held row period is H(L) and not H(L) plus the row's write time.
 
 A dropped item is counted where it is when the drop takes effect. A keypoint
 in ``desc`` is abandoned, so that a descriptor whose patch could have been
@@ -495,9 +507,11 @@ because its neighbour rows leave first. For each adjacent layer it reads the
 9x9 pixels around (x', y'), scores the 3x3 positions with its own
 ``fast_score``, and takes the maximum. After the last read it checks that the
 adjacent layer's writer has not started row y' + 13 (which overwrites row
-y' - 4). If it has, the candidate is dropped late. Otherwise a keypoint goes
-to its layer's keypoint queue with x16, y16, oct16 and its score. When that
-queue is full the keypoint is dropped late.
+y' - 4). The row guard holds that writer there while the candidate is pending
+(4.3), so the check fails only for a candidate that entered its queue after
+the writer had started that row. Such a candidate is dropped late. Otherwise a
+keypoint goes to its layer's keypoint queue with x16, y16, oct16 and its
+score. When that queue is full the keypoint is dropped late.
 
 Queue depths are 4 entries per layer for candidates (8 for c2, whose
 candidates wait about ten c0 rows for d2) and 4 per layer for keypoints (8
