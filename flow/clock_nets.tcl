@@ -36,12 +36,3 @@ proc clock_route_nets {} {
     }
     return $nets
 }
-
-# The clock nets that carry detailed-route wires
-proc clock_wired_nets {} {
-    set wired {}
-    foreach net [clock_route_nets] {
-        if {[$net getWire] ne "NULL"} { lappend wired $net }
-    }
-    return $wired
-}

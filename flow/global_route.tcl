@@ -13,13 +13,13 @@ set ::clock_tree_built 1
 read_constraints
 stage_settings
 
-# The clock nets carry their detailed routes from the clock route stage
-# (flow/route_clocks.tcl), and their extracted wires stand in for the
-# route's estimate. OpenSTA keeps only the last SPEF read for a corner, so
-# both go into one file (flow/merge_spef.py). The placement estimate is
-# made first and is the source for the nets that a repair changes (see
-# below). The electrical repair leaves the clock nets alone, since a
-# changed clock net would lose its route.
+# The clock nets' wires from the clock route stage (flow/route_clocks.tcl),
+# extracted there, stand in for the route's estimate, since the detailed
+# route follows the same guides. OpenSTA keeps only the last SPEF read for
+# a corner, so both go into one file (flow/merge_spef.py). The placement
+# estimate is made first and is the source for the nets that a repair
+# changes (see below). The electrical repair leaves the clock nets alone,
+# since a changed clock net would no longer match its guides.
 proc read_route_parasitics {} {
     estimate_parasitics -global_routing -spef_file $::flow_build/global_route.spef
     estimate_parasitics -placement
@@ -37,6 +37,31 @@ set ::repair_nets_keep [dict create]
 foreach net [clock_route_nets] {
     dict set ::repair_nets_keep [string map {\\ {}} [$net getName]] 1
 }
+
+# ==============================================================================
+# Clock nets on their own guides
+# ==============================================================================
+
+# The clock nets keep the guides of their own global route, on M4 to M7,
+# and give up the detailed wires of the clock route stage, so that the
+# detailed route takes clock and signal nets together. With those wires
+# fixed ahead of it, run 30's first iteration left 258,496 violations,
+# against 113,637 in run 28, where the clock was routed with the signals;
+# the extra shorts lay on the layers of the clock's pin stacks, which the
+# signal route does not see. While special, the clock nets are left out of
+# the signal route and the repair's reroute, and their guides stay as they
+# are.
+set clock_nets [clock_route_nets]
+set unguided {}
+foreach net $clock_nets {
+    if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net setSpecial
+}
+if {[llength $unguided]} {
+    stop_flow "[llength $unguided] clock nets have no guides, first [lrange $unguided 0 9]"
+}
+puts "\[flow\] [llength $clock_nets] clock nets held on their own guides"
 
 # ==============================================================================
 # Global route
@@ -97,18 +122,9 @@ report_clock_figures {ss ff}
 # and the router routes them once when the incremental mode ends. A SPEF
 # net that the reader does not find keeps its placement estimate.
 #
-# The incremental route destroys the wires of the routed clock nets: run
-# 29 kept 131 of 3,357 through it, and the detailed route then put the
-# tree back over tracks that the signal route had left to it (277,028
-# violations after its first iteration, against 113,637 in run 28). With
-# every cell on a clock net locked and no flop resized, a trial on run
-# 29's database still lost 2,660. The clock wires are therefore detached
-# from their nets while the incremental mode ends and attached again after
-# it. Detached for the whole mode, they stopped the setup repair on a net
-# that the router did not hold (GRT-0013, run 30's first pass). The cells
-# on clock nets stay where their wires reach them: they are locked, and
-# the flops may not be resized, until the mode has ended. The count after
-# it checks that no routed clock net lost its wires.
+# The cells on clock nets stay where their guides reach them: they are
+# locked, and the flops may not be resized, until the incremental mode has
+# ended.
 set clock_cells [dict create]
 foreach net [clock_route_nets] {
     foreach iterm [$net getITerms] {
@@ -130,8 +146,6 @@ dict for {id entry} $clock_cells {
 puts "\[flow\] locked $locked of [dict size $clock_cells] cells on clock nets for the repair"
 set sequential_cells [get_lib_cells */SDFH*]
 set_dont_use $sequential_cells
-set clock_wires_before [clock_wired_nets]
-puts "\[flow\] [llength $clock_wires_before] clock nets with wires before the repair"
 
 global_route -start_incremental -congestion_iterations 1 -allow_congestion
 repair_nets "electrical repair on global-route wires"
@@ -143,12 +157,6 @@ repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -verbose
 legalize
-set detached {}
-foreach net $clock_wires_before {
-    set wire [$net getWire]
-    $wire detach
-    lappend detached $net $wire
-}
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
     set failed [catch {global_route -end_incremental -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $flow_build/congestion_repair.rpt} message]
@@ -160,12 +168,6 @@ if {$failed} {
     stop_flow "global route after repair: $message"
 }
 
-foreach {net wire} $detached {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-}
 set changed {}
 dict for {id entry} $clock_cells {
     lassign $entry inst status location orient master
@@ -179,15 +181,16 @@ if {[llength $changed]} {
     stop_flow "global route after repair: [llength $changed] cells on clock nets moved or changed, first [lrange $changed 0 9]"
 }
 unset_dont_use $sequential_cells
-set clock_wires_after [clock_wired_nets]
-set lost {}
-foreach net $clock_wires_before {
-    if {[$net getWire] eq "NULL"} { lappend lost [$net getName] }
+
+# The clock nets go back to the detailed route with their own guides
+set unguided {}
+foreach net $clock_nets {
+    $net clearSpecial
+    if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
 }
-puts "\[flow\] [llength $clock_wires_after] clock nets with wires after the repair, [llength $lost] lost"
-if {[llength $lost]} {
-    write_db $flow_build/global_routed_lost_clock.odb
-    stop_flow "global route after repair: [llength $lost] clock nets lost their wires, first [lrange $lost 0 9]"
+puts "\[flow\] [expr {[llength $clock_nets] - [llength $unguided]}] of [llength $clock_nets] clock nets keep their guides"
+if {[llength $unguided]} {
+    stop_flow "global route after repair: [llength $unguided] clock nets lost their guides, first [lrange $unguided 0 9]"
 }
 
 read_route_parasitics

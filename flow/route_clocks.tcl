@@ -96,9 +96,10 @@ report_clock_figures {ss ff}
 # Detailed route of the clock nets
 # ==============================================================================
 
-# Only the clock nets have guides, so only they are routed. The global
-# route of the signal nets then counts these wires as obstructions, and the
-# detailed route of the whole design starts from them.
+# Only the clock nets have guides, so only they are routed. Their wires are
+# extracted for the timing of the repair in the global route stage, which
+# then drops them and keeps the guides for the detailed route of the whole
+# design.
 set drc_report $flow_build/clock_route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
