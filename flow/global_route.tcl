@@ -50,13 +50,13 @@ foreach net [clock_route_nets] {
 # the extra shorts lay on the layers of the clock's pin stacks, which the
 # signal route does not see. While special, the clock nets are left out of
 # the signal route and the repair's reroute, and their guides stay as they
-# are.
+# are. They become special only after the pin access, which crashes on the
+# pins of a special net (odb::dbITerm::setAccessPoint, run 31).
 set clock_nets [clock_route_nets]
 set unguided {}
 foreach net $clock_nets {
     if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $net setSpecial
 }
 if {[llength $unguided]} {
     stop_flow "[llength $unguided] clock nets have no guides, first [lrange $unguided 0 9]"
@@ -82,6 +82,9 @@ set_global_routing_layer_adjustment M3-M7 0.1
 # ROUTE_OVERFLOW=1 lets a measurement run carry the overflow left after ten
 # iterations into detailed routing, and its record must say so.
 pin_access
+foreach net $clock_nets {
+    $net setSpecial
+}
 if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW)} {
     set failed [catch {global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $flow_build/congestion.rpt -verbose} message]
