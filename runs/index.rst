@@ -49,6 +49,8 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 28   1eb28bb     global route        -143.7    -60.06       -111.0       0           n/a        not read    ``28_route_repair.rst``
 29   dfee5ff     global route        -117.5    -34.52       -9.6         0           n/a        not read    ``29_clock_first.rst``
 30   eae8e3a     detailed route (1)  -156.9    -40.93       -8.7         0           258,496 ‡  not read    ``30_clock_kept.rst``
+31   d7a79f8     repair after tree   -162.6    -1.97        -16.3        not run     n/a        not read    ``31_clock_guides.rst``
+32   ee78dd5     repair after tree   -137.6    -11.22       -6.6         not run     n/a        not read    ``32_repairs.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 An overflow marked * comes from a probe route of the placed database

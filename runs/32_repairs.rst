@@ -1,0 +1,49 @@
+..
+   ==========================================================================
+   32_repairs.rst : layout of the repaired RTL
+   ==========================================================================
+
+=================================
+Run 32: layout of the repaired RTL
+=================================
+
+Run 32 lays out the RTL of commit ee78dd5, which holds the repairs of the
+core reset crossing, the APB reset tail, the adjacent-layer writer hold,
+the line error of a frame's first beat and the BRISK long pairs, from an
+empty build folder on a new machine: ``make cts THREADS=6`` at commit
+ee78dd5, then ``make route THREADS=6`` at commit 429d939, whose changes
+after ee78dd5 touch only the route stages and test cases, so that every
+stage up to the tree's repair was found unchanged and skipped. Figures are
+at SS unless a line says otherwise. SRAM figures rest on the macro's
+typical-only view and are estimates.
+
+1 Synthesis to the tree
+=======================
+
+Synthesis, macros and taps take 52.0% of the core (run 31: 51.8%), with
+22,588 um2 of cells against 22,422. The row guard's hold for the adjacent
+layers accounts for most of the growth. The table below compares the
+stages with run 31, the RTL before the repairs.
+
+========================================  ==================  ==================
+Figure                                    Run 31 (d7a79f8)    Run 32 (ee78dd5)
+========================================  ==================  ==================
+Setup after placement                     -40.5 ps, -2.93 ns  -73.3 ps, -4.85 ns
+Setup after the tree, before repair       not read            -593.3 ps, -72.9 ns
+Setup after the tree's repair             -162.6 ps, -1.97 ns -137.6 ps, -11.2 ns
+Hold after the tree's repair (FF)         -16.3 ps            -6.6 ps
+Clock skew after the repair, SS and FF    211.7 and 157.2 ps  222.8 and 146.9 ps
+SRAMs early at FF after the repair        52.4 to 70.1 ps     51.0 to 66.5 ps
+Port registers over 50 ps at SS           57 of 406           131 of 407
+========================================  ==================  ==================
+
+In both runs the worst port registers are the ``kp_out`` output registers
+(``m_axis_tdata``), in run 32 up to 129.9 ps late of the mean at SS and
+95.7 ps at FF, against 97.2 and 71.6 ps in run 31. Their cause has not
+been read.
+
+2 Route
+=======
+
+The route stage, with the clock nets on their own guides (commit 429d939),
+was running when this record was written.
