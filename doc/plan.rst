@@ -979,9 +979,9 @@ of the first frame to the acceptance of the second frame's TUSER beat as
 figures.
 
 The mutant check of the sign-off draws 50 mutants. On the RTL of commit
-de53b00 the bench caught 26 of 30 and 18 of 20. The bench sees only the
-ports, so a mutant that leaves every output equal, or changes only power,
-survives any test. The table below lists the survivors of that draw, each
+429d939 the bench caught 26 of 30 and 17 of 20. The bench sees only the
+ports, so a mutant that leaves every output equal, or changes only power or
+the cycle in which an output moves, survives any test of the rules. The table below lists the survivors of that draw, each
 with the reason it is not caught. ``tb/MUTANTS.rst`` gives the runs, the
 survivors of earlier draws and the d0 stamp mutant that the ``row_period``
 run now catches.
@@ -993,7 +993,8 @@ xscale fetch data gate enable stuck at 1   the data register loads every cycle, 
                                            assembly reads it only at the edge after a
                                            granted word, so only power changes
 desc tail counter reloaded every cycle     the coarse gates of desc and kp_out never close,
-                                           so only power changes
+                                           so power and the cycle in which TDATA clears
+                                           while TVALID is low change
 sched close flag of d2 stuck at 0          only raises the d2 write limit, which the pass of
                                            row h - 8 already allows, and clears at frame open
 pyramid reset copy stuck at 0              a stale row moves its layer's write progress only
@@ -1002,7 +1003,11 @@ pyramid reset copy stuck at 0              a stale row moves its layer's write p
                                            progress but left every record and counter equal
 macro enable stuck at 1 (one macro)        extra idle reads reach no unit, so only power
                                            changes
-detector request at frame open inverted    one spurious read lands in c0 score row 3, which
-                                           row 6 overwrites before it is read
+nms score layer loaded every cycle         both score reads of a word are granted before
+                                           the word is acknowledged
+detector request at frame open inverted    the first word of c0 row 3 takes a spurious read
+                                           and fires one read early. Its scores are
+                                           overwritten by row 6 before they are read, and
+                                           the outputs move one cycle earlier per frame
 =========================================  ==================================================
 
