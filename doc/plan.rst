@@ -993,8 +993,8 @@ xscale fetch data gate enable stuck at 1   the data register loads every cycle, 
                                            assembly reads it only at the edge after a
                                            granted word, so only power changes
 desc tail counter reloaded every cycle     the coarse gates of desc and kp_out never close,
-                                           so power and the cycle in which TDATA clears
-                                           while TVALID is low change
+                                           so power changes, and TDATA clears one cycle
+                                           earlier at a core reset, while TVALID is low
 sched close flag of d2 stuck at 0          only raises the d2 write limit, which the pass of
                                            row h - 8 already allows, and clears at frame open
 pyramid reset copy stuck at 0              a stale row moves its layer's write progress only
