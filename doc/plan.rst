@@ -663,12 +663,13 @@ signal layers, mostly M2 and M3, which the tree's M5 estimate does not
 foresee (run 28: 211.7 ps of skew at SS after the tree's repair, 303.8 ps
 on the repaired global route). The route stage therefore routes the clock
 nets alone first, globally with the signal range raised to M4 to M7 and
-then in detail, and the signal nets around their wires (run 29: 232.9 ps of
-skew at SS on the extracted clock wires, with the leaves on M4 to M7). The
-cells on clock nets stay in place through the repair at global route, so
-that the clock wires are kept (run 30). With the clock routed first, the
-first detailed-route iteration leaves 2.3 times the violations of run 28
-(258,496 in run 30), so the clock-first route is not yet shown to close.
+then in detail (run 29: 232.9 ps of skew at SS on the extracted clock
+wires, with the leaves on M4 to M7). The extracted wires time the repair at
+global route. The clock nets then keep only their own guides, and the
+cells on them stay in place through the repair, so that the detailed route
+takes clock and signal nets together on those guides. With the clock wires
+fixed ahead of the signal route, its first iteration left 2.3 times the
+violations of run 28 (258,496 in run 30).
 
 The units that work only on a frame (``linebuf``, ``pyramid``, ``sched``,
 ``detect``, ``nms``, ``xscale``, ``desc`` and ``kp_out``) take their clock
