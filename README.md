@@ -32,7 +32,8 @@ that it had finished when this was written.
 items (twelve runs). Coverage is 99.3% of lines and 98.4% of branches by
 the design's own bench, and the mutant draw 26 of 30 and 17 of 20, with the
 survivors in `tb/MUTANTS.rst`. The runs take 62 to 70 s in all on a loaded
-machine, over the 40 s that `signoff` notes.
+machine, over the 40 s that `signoff` notes. `.ci/run` with an empty HOME
+passed on commit 429d939 in 37.7 minutes, beside two layout runs.
 
 The table below gives every target against its latest measured figure.
 
