@@ -42,8 +42,26 @@ In both runs the worst port registers are the ``kp_out`` output registers
 95.7 ps at FF, against 97.2 and 71.6 ps in run 31. Their cause has not
 been read.
 
-2 Route
-=======
+2 Clock route
+=============
 
-The route stage, with the clock nets on their own guides (commit 429d939),
-was running when this record was written.
+The clock route stage removed 35 load-less buffers, took the rule off
+1,866 nets and routed the 3,303 clock nets clean in six iterations (23.5
+minutes at 6 threads, peak 16.7 GB). On the extracted clock wires, with the
+signal nets on placement estimates::
+
+    [clock] clk  ss  registers  30934  insertion min  636.2  max  846.3  mean  722.1  skew 210.1 ps
+    [clock] clk  ff  registers  30934  insertion min  406.8  max  539.6  mean  457.5  skew 132.8 ps
+    [clock] port registers ss    407, 16 beyond 50 ps, worst off the mean   85.2 ps (u_kp_out/m_axis_tdata\[14\]$_SDFFE_PP0P_)
+    worst slack max -25.17
+    tns max -74.98
+    worst slack min -117.01
+
+The SRAMs are 33.5 to 67.3 ps early at FF. Banks 0 (36.2 ps) and 5
+(33.5 ps) fall short of the 40 ps that the plan asks.
+
+3 Global route
+==============
+
+The global route stage, with the clock nets on their own guides (commit
+429d939), was running when this record was written.

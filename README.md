@@ -25,8 +25,8 @@ the end, so every figure from routing onwards in the table below is still
 run 19's (commit 2f101ce, RTL 95f5d55, a detailed route of one iteration).
 Rows that name a later run give that run's figure. The RTL of this commit
 is that of commit 429d939, and run 32 lays it out (`runs/32_repairs.rst`).
-Its figures in the table are those after the tree's repair, the last stage
-that it had finished when this was written.
+Its figures in the table are the latest it had reached when this was
+written.
 
 `make bench` on the RTL and bench of commit 429d939 passes 16 of 16 bench
 items (twelve runs). Coverage is 99.3% of lines and 98.4% of branches by
@@ -41,7 +41,7 @@ The table below gives every target against its latest measured figure.
 |---|---|---|---|
 | Core clock at SS | 1.0 GHz, no negative slack | run 32: -73.3 ps, -4.85 ns after placement; -137.6 ps, -11.2 ns after the tree and its repair (estimated parasitics). Sign-off, run 19: -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | run 32 flow reports; run 19 full `signoff run` |
 | Hold at FF | no negative slack | run 32: -6.6 ps after the tree and its repair. Sign-off, run 19: -176.3 ps | run 32 flow reports; run 19 |
-| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | run 32 after the tree's repair (estimated parasitics): skew 222.8 ps at SS and 146.9 ps at FF, SRAMs 51.0 to 66.5 ps early at FF, 131 of 407 port registers over 50 ps at SS (worst 129.9 ps, the `kp_out` output registers). Sign-off, run 19: port skew 94.0 ps, clock slew 540.6 ps at TT | run 32 flow clock report |
+| Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | run 32 on the extracted clock wires: skew 210.1 ps at SS and 132.8 ps at FF, SRAMs 33.5 to 67.3 ps early at FF (banks 0 and 5 short of 40 ps), 16 of 407 port registers over 50 ps at SS (worst 85.2 ps, the `kp_out` output registers); after the tree's repair, on estimates, 131 were over. Sign-off, run 19: port skew 94.0 ps, clock slew 540.6 ps at TT | run 32 flow clock report |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
 | Projected 1280x800 frame | at most 2,083,333 cycles | 1,992,801 | formula of the limits |
