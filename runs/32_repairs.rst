@@ -63,5 +63,29 @@ The SRAMs are 33.5 to 67.3 ps early at FF. Banks 0 (36.2 ps) and 5
 3 Global route
 ==============
 
-The global route stage, with the clock nets on their own guides (commit
-429d939), was running when this record was written.
+The global route stage held all 3,303 clock nets on their own guides and
+routed the signal nets around them with no overflow after six extra
+iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1973322        798896           40.48%             0 /  0 /  0
+    M3             2977581        965462           32.42%             0 /  0 /  0
+    M4             2201063        739338           33.59%             0 /  0 /  0
+    M5             2481461        451776           18.21%             0 /  0 /  0
+    M6             2145733        626054           29.18%             0 /  0 /  0
+    M7             2169438        145125            6.69%             0 /  0 /  0
+    Total         13948598       3726651           26.72%             0 /  0 /  0
+
+Run 31's signal route with the clock nets among its own nets used the
+layers within a point of these figures (M2 40.63%, total 27.39%). Before
+any repair, on the route's parasitics and the extracted clock wires, setup
+is -291.9 ps with -211.6 ns of TNS, and hold -30.0 ps at FF (run 31:
+-258.2 ps, -113.7 ns, -32.6 ps).
+
+4 Not done
+==========
+
+The repair on the global-route wires was running when this record was
+written (4,126 pins on 463 nets over a limit), and the detailed route had
+not started. So the guide-only clock has not yet been through a detailed
+route, and its violation count against runs 28 and 30 is not known.

@@ -39,7 +39,7 @@ The table below gives every target against its latest measured figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | run 32: -73.3 ps, -4.85 ns after placement; -137.6 ps, -11.2 ns after the tree and its repair (estimated parasitics). Sign-off, run 19: -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | run 32 flow reports; run 19 full `signoff run` |
+| Core clock at SS | 1.0 GHz, no negative slack | run 32: -73.3 ps, -4.85 ns after placement; -137.6 ps, -11.2 ns after the tree and its repair (estimated parasitics); -291.9 ps, -211.6 ns on the global-route wires before their repair. Sign-off, run 19: -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | run 32 flow reports; run 19 full `signoff run` |
 | Hold at FF | no negative slack | run 32: -6.6 ps after the tree and its repair. Sign-off, run 19: -176.3 ps | run 32 flow reports; run 19 |
 | Clock tree | SRAM branch 40 ps early at FF, port registers within 30 ps, clock slew 60 ps | run 32 on the extracted clock wires: skew 210.1 ps at SS and 132.8 ps at FF, SRAMs 33.5 to 67.3 ps early at FF (banks 0 and 5 short of 40 ps), 16 of 407 port registers over 50 ps at SS (worst 85.2 ps, the `kp_out` output registers); after the tree's repair, on estimates, 131 were over. Sign-off, run 19: port skew 94.0 ps, clock slew 540.6 ps at TT | run 32 flow clock report |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
@@ -58,7 +58,7 @@ The table below gives every target against its latest measured figure.
 | Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree; not yet run on the crossings of commit 429d939 | `signoff run --only crossings`, run 19 |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
-| Global route | no overflow | run 30 (clock nets routed first, RTL 9b23bef): none; run 32: not yet routed | runs 30, 32 |
+| Global route | no overflow | run 32: none, with the clock nets on their own guides | run 32 |
 | Routing | no violation | run 30: 158,942 router violations after two detailed-route iterations (stopped). Sign-off, run 19: 12,625 shorts, 41 of 45 rule items over | run 30; run 19 full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
