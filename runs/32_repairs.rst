@@ -42,6 +42,11 @@ In both runs the worst port registers are the ``kp_out`` output registers
 95.7 ps at FF, against 97.2 and 71.6 ps in run 31. Their cause has not
 been read.
 
+The picture below shows the repaired tree by unit (``make unit_map`` on
+``cts_repaired.odb``), macros black.
+
+.. image:: images/32_tree_units.png
+
 2 Clock route
 =============
 
