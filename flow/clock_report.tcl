@@ -237,3 +237,39 @@ proc report_port_registers {corners} {
             $corner $count $outside $::port_skew_limit $worst $worst_name $low $high]
     }
 }
+
+# Spread of the fast corner's register arrivals around the slow corner's,
+# scaled by the ratio of their means: a tree balanced at both corners keeps
+# it small, while a mix of wire-heavy and cell-heavy branches widens it
+proc report_corner_spread {clock slow fast} {
+    set pairs {}
+    foreach pin [dict get [register_clock_pins] $clock] {
+        set slow_time [clock_arrival $pin $slow max]
+        set fast_time [clock_arrival $pin $fast max]
+        if {$slow_time eq "" || $fast_time eq ""} continue
+        lappend pairs [list $slow_time $fast_time]
+    }
+    set count [llength $pairs]
+    if {!$count} {
+        puts "\[clock\] $clock: no arrivals at $slow and $fast"
+        return
+    }
+    set slow_sum 0.0
+    set fast_sum 0.0
+    foreach pair $pairs {
+        set slow_sum [expr {$slow_sum + [lindex $pair 0]}]
+        set fast_sum [expr {$fast_sum + [lindex $pair 1]}]
+    }
+    set ratio [expr {$fast_sum / $slow_sum}]
+    set low ""
+    set high ""
+    set square 0.0
+    foreach pair $pairs {
+        set residual [expr {[lindex $pair 1] - $ratio * [lindex $pair 0]}]
+        if {$low eq "" || $residual < $low} { set low $residual }
+        if {$high eq "" || $residual > $high} { set high $residual }
+        set square [expr {$square + $residual * $residual}]
+    }
+    puts [format "\[clock\] %s %s against %s x %.3f: residual %.1f to %.1f ps, rms %.1f ps over %d registers" \
+        $clock $fast $slow $ratio $low $high [expr {sqrt($square / $count)}] $count]
+}

@@ -5,6 +5,7 @@
 set flow_corners {ss SS ff FF}
 source flow/common.tcl
 source flow/clock_report.tcl
+source flow/scan_hops.tcl
 
 read_db $flow_build/cts_split.odb
 
@@ -154,6 +155,12 @@ set hold_margin 10
 # repair may use them: in run 10, with BUFx2 alone, it stopped after 775
 # buffers with 9,899 endpoints found and -110 ps left.
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
+# The scan hops first, each with delay cells of its own in front of its SI
+# pin, so that the pass below only meets functional paths
+set hop_cells [repair_scan_hops ff $hold_margin HB4xp67_ASAP7_75t_R 4]
+puts "\[flow\] scan hops: $hop_cells delay cells"
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 legalize
@@ -175,6 +182,16 @@ set shift_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -fil
 set_case_analysis 1 $shift_pins
 puts "\[flow\] shift mode: [llength $shift_pins] scan flop SE pins held at 1"
 
+# With SE at 1 a scan flop captures SI, never D, yet OpenSTA still checks
+# hold at D. Those checks are the functional ones, which the pass above
+# repaired within the setup limits of functional mode. Repaired here, at a
+# 10 ns period with no setup limit, they put delay cells on functional paths
+# (run 34: 809 cells, up to 620 ps on one path at SS). So this pass leaves D
+# pins to the functional pass and repairs the scan and test paths alone.
+set scan_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+set_false_path -hold -to $scan_d_pins
+puts "\[flow\] shift mode: hold at [llength $scan_d_pins] scan flop D pins left to the functional pass"
+
 estimate_parasitics -placement
 puts "\[flow\] shift mode before hold repair"
 report_worst_slack -min
@@ -185,6 +202,7 @@ puts "\[flow\] shift mode after hold repair"
 report_worst_slack -min
 
 unset_case_analysis $shift_pins
+unset_path_exceptions -hold -to $scan_d_pins
 set ::SIGNOFF_MODE func
 read_constraints
 optimize_mirroring

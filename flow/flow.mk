@@ -189,7 +189,7 @@ cts: scan_stitch
 	  --out $(FLOW_BUILD)/cts.odb -- $(OPENROAD) flow/cts.tcl
 	@$(RUN_STAGE) cts_split --in $(FLOW_BUILD)/cts.odb flow/cts_split.tcl flow/clock_split.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/cts_split.odb -- $(OPENROAD) flow/cts_split.tcl
-	@$(RUN_STAGE) cts_repair --in $(FLOW_BUILD)/cts_split.odb $(FLOW_BUILD)/scan_chains.txt flow/cts_repair.tcl $(BACKEND_COMMON) \
+	@$(RUN_STAGE) cts_repair --in $(FLOW_BUILD)/cts_split.odb $(FLOW_BUILD)/scan_chains.txt flow/cts_repair.tcl flow/scan_hops.tcl $(BACKEND_COMMON) \
 	  --out $(FLOW_BUILD)/cts_repaired.odb -- $(OPENROAD) flow/cts_repair.tcl
 
 # ------------------------------------------------------------------------------
