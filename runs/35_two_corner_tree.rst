@@ -1,0 +1,108 @@
+..
+   ==========================================================================
+   35_two_corner_tree.rst : tree and hold trials, and run 35
+   ==========================================================================
+
+=============================================
+Run 35: tree and hold trials, and the new run
+=============================================
+
+Run 34 ended its tree's repair at -229.1 ps of setup, because hold at FF
+and setup at SS fought over the same paths (``34_register_copies.rst``,
+section 3). This record gives the trials on run 34's databases that led to
+commit 82bffc5, and run 35, which lays out the same RTL (commit 7bae3b4)
+with that flow. Figures are at SS unless a line says otherwise.
+
+1 Where the insertion delay goes
+================================
+
+A script outside the flow walked the clock path of each of the 31,059
+``clk`` registers of run 34's ``cts.odb`` and read its arrival at SS with
+estimated parasitics:
+
+- Every register has between 1 and 26 of the tree builder's delay buffers
+  (its latency balance between gated subtrees, 310 ``delaybuf`` cells for
+  ``clk``) on its clock path.
+- Without them, a path has 9 to 20 tree buffers and clock gates. The
+  deepest are the ``linebuf`` registers behind two gates, such as
+  ``pyr_rd_data`` behind ``u_cg_linebuf`` and ``u_cg_pyr_relay``.
+- The ``pix_in`` registers at the west end hang on a chain of 23 delay
+  buffers laid from x = 75 um to x = 23 um.
+- The registers' arrivals lie between 803.0 and 858.5 ps from the 5th to
+  the 95th percentile. The 183.2 ps of skew come from the tails.
+- The gated units' means differ: ``detect`` 812.4 ps, ``desc`` 823.4 ps,
+  ``linebuf`` 832.0 ps, ``kp_out`` 857.3 ps.
+
+So the tree is about 830 ps deep everywhere, and the 5% derates on that
+depth cost about 80 ps of setup at SS and 50 ps of hold at FF on paths
+between units whose clock paths part near the root.
+
+The same script set each register's FF arrival against its SS arrival,
+scaled by the ratio of the means (0.645). The residual spans -25.9 to
+31.7 ps, with an RMS of 12.4 ps. Wire-heavy and cell-heavy branches do
+differ between the corners, but by less than the skew between units.
+
+2 Tree trials
+=============
+
+Copies of the tree stage ran on run 34's ``scan_stitched.odb``, two threads
+each. The tree stage now prints the residual above
+(``report_corner_spread`` in ``flow/clock_report.tcl``).
+
+=======================================  ==================  ==================  ==============
+Tree stage                               Skew at SS          Skew at FF          Residual RMS
+=======================================  ==================  ==================  ==============
+As in run 34 (balance at SS)             183.2 ps            128.0 ps            12.4 ps
+Balance at SS and FF together            163.8 ps            123.4 ps            12.6 ps
+``-distance_between_buffers 60``         185.6 ps            154.2 ps            13.4 ps
+Both of the above                        185.6 ps            155.8 ps            13.0 ps
+=======================================  ==================  ==================  ==============
+
+Two more copies with ``-delay_buffer_derate`` 0 and 0.5 were stopped once
+their logs showed the same 310 delay buffers for ``clk``: that option does
+not reach the latency balance between gated subtrees. The balance at both
+corners went into the flow; the buffer distance did not.
+
+3 Hold repair trial
+===================
+
+In run 34 the tree's repair at FF found 12,368 hold endpoints. Most of the
+worst are scan hops, from one flop's QN to the next flop's SI, which
+OpenSTA times in the functional mode too. The shift-mode pass then added
+809 delay cells, many on functional paths, because it repairs hold at D
+pins with a 10 ns period and no setup limit.
+
+Commit 82bffc5 changes the repair stage in two ways:
+
+- ``flow/scan_hops.tcl`` first puts HB4 cells in front of each SI pin whose
+  hold slack at FF is under the margin, on that pin alone, so that no
+  functional load of the same QN is delayed.
+- The shift-mode pass leaves the scan flops' D pins out
+  (``set_false_path -hold`` in that session only, taken off after it). With
+  SE at 1 a flop never captures D, and the hold checks at D are those of
+  the functional mode, which the functional pass repairs within its setup
+  limits.
+
+The trial ran the changed repair stage on run 34's ``cts_split.odb``
+(three threads), so the tree is run 34's:
+
+======================================  ======================  ======================
+Figure                                  Run 34                  Trial
+======================================  ======================  ======================
+Scan hops                               not repaired alone      3,756 SI pins, 5,375 cells
+Functional hold pass, endpoints found   12,368                  8,628
+Cells after the hold passes             183,554                 185,286
+Setup after the tree's repair           -229.1 ps, -33.1 ns     -66.9 ps, -3.42 ns
+Hold at FF after the tree's repair      5.3 ps                  -20.8 ps
+======================================  ======================  ======================
+
+The hold left at FF is on D pins where a delay cell would break setup, such
+as ``u_detect/u_score/bright_pair_q[96]`` (-21.1 ps). The route stages
+repair hold again on their own wires. The shift-mode pass found no endpoint
+under its 10 ps margin.
+
+4 Run 35
+========
+
+Run 35 is ``make route THREADS=6 ROUTE_THREADS=8`` at commit 82bffc5, from
+run 34's stages up to the stitched scan chains (same RTL, same inputs).

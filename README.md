@@ -29,23 +29,23 @@ The RTL of this commit is that of commit 7bae3b4: the repairs of commit
 429d939 and copies of the wide select registers of run 32's failing setup
 paths. Since commit 0cc4677 the placement stage drops the port regions, whose
 repacking by the tree stage's legalization had filled both ends of the east
-band in run 32. Run 33 lays out the RTL of commit 429d939 with that flow
-(`runs/33_regions.rst`), and run 34 the RTL of commit 7bae3b4
-(`runs/34_register_copies.rst`). Neither has a finished route. Run 33's
-detailed route on 8 threads ended its first iteration with 101,651
-violations by the router's count (run 32: 119,226 on 14 threads) 76
-minutes after it started, and was stopped there. Run 34 was stopped at the
-start of its detailed route; its global route is the start of the next.
+band in run 32. Since commit 82bffc5 the tree stage balances its branches at
+SS and FF together, and the tree's repair gives each scan hop that misses
+hold delay cells of its own in front of its SI pin, and leaves the scan
+flops' D pins out of the shift-mode hold pass (`runs/35_two_corner_tree.rst`).
 
-Timing does not close on this flow. In run 33 setup is -13.0 ps on the
-extracted clock wires while the signal nets are on placement estimates, and
--292.7 ps on the global route's own parasitics. The register copies of run
-34 cut placement TNS from -4.85 ns to -0.33 ns, but the tree stage's repair
-then ends at -229.1 ps, because hold at FF and setup at SS fight over the
-same paths (`runs/34_register_copies.rst`, section 3), and its clock route
-reads -179.8 ps, -3.80 ns with -105.0 ps of hold at FF. After the repair on
-its global-route wires run 34 stands at -118.5 ps, -21.2 ns with 5.0 ps of
-hold, against -243.6 ps, -85.5 ns in run 33.
+Run 34 lays out the RTL of commit 7bae3b4 with the flow of commit 0cc4677
+(`runs/34_register_copies.rst`); run 35 lays out the same RTL with the flow
+of commit 82bffc5. Neither has a finished route.
+
+Timing does not close yet. The tree is about 830 ps deep at SS, and the 5%
+derates on that depth cost about 80 ps of setup at SS and 50 ps of hold at
+FF between units. In run 34 the tree's repair ended at -229.1 ps, -33.1 ns,
+because its shift-mode hold pass put delay cells on functional paths. The
+repair of commit 82bffc5, tried on run 34's tree, ends at -66.9 ps,
+-3.42 ns, with -20.8 ps of hold at FF left on D pins where a delay cell
+would break setup. After the repair on its global-route wires run 34 stands
+at -118.5 ps, -21.2 ns with 5.0 ps of hold.
 
 `make ci` passed on commit fbe9f90 in 40.9 minutes (bench 16 of 16 items,
 mutants 26 of 30 and 18 of 20 with the survivors of `tb/MUTANTS.rst`,
@@ -94,13 +94,17 @@ Open, besides the figures above:
   the extracted clock wires, -292.7 ps on the global route), so placement
   and the tree's repair optimise against the wrong wires. No extraction
   of a detailed route of this RTL has been read.
-- Hold against setup. The tree is balanced at SS, and its spread at FF
-  (159 ps after the repair in run 34) puts the capture branch of many
-  paths after their launch. The functional hold pass leaves those misses
-  (12,368 endpoints, 33 buffers), and the shift-mode pass, in which OpenSTA
-  still times the D pins with a 10 ns period, buffers them with delay cells
-  that cost up to 620 ps of a path at SS (`runs/34_register_copies.rst`,
-  section 3). The tree needs less spread at FF, not only at SS.
+- Hold against setup. The tree is about 830 ps deep, since the tree
+  builder pads every gated subtree to the deepest one with chains of delay
+  buffers (310 for `clk`, up to 26 on one register's path), and the 5%
+  derates on that depth open 80 ps of setup and 50 ps of hold between
+  units. The repair of commit 82bffc5 leaves -20.8 ps of hold at FF on run
+  34's tree, on D pins whose setup has no room for a delay cell
+  (`runs/35_two_corner_tree.rst`). A shallower tree is open.
+- Paths from the top level into `kp_out`, the worst from `m_axis_tready`
+  (400 ps outside delay) to the `m_axis_tdata` and `m_axis_tvalid`
+  registers: 34 fail, by up to 60.7 ps, after the tree's repair of commit
+  82bffc5 on run 34's tree (placement estimates).
 - The `pyramid` `fetch_index_q` path into bank 9's write data: its wide
   net is the score write select of banks 7 to 9, logic on this cycle's read
   requests, which a register copy does not shorten.
