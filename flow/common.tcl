@@ -49,11 +49,16 @@ foreach {corner process} $corner_list {
 # Stage settings
 # ==============================================================================
 
-# Signal wire per um, weighted by the routed length of each layer in run 19
-# (M2 to M7: 364, 636, 528, 342, 384 and 74 mm) over the platform's layer
-# values. The platform's average has 20% more resistance.
-set signal_wire_r 0.0270
-set signal_wire_c 0.1728
+# Signal wire per um, fitted to the global route. Run 19's values (0.0270
+# and 0.1728, its routed length of each layer over the platform's layer
+# values) gave the worst 3,750 setup paths of run 34's global-routed
+# database 216 ns of wire delay in all, against 388 ns on the route's own
+# parasitics, and 54 ps more slack each on average. With 1.5 times that
+# resistance and 1.25 times that capacitance the estimate gives 392 ns,
+# and the median ratio of estimated to routed data path delay is 1.005
+# (runs/35_two_corner_tree.rst, section 5).
+set signal_wire_r 0.0405
+set signal_wire_c 0.216
 
 # Parasitics, layers and cell choice for every stage after the floorplan.
 # Clock wires are estimated on M5, where the tree is routed, instead of the
