@@ -104,5 +104,35 @@ under its 10 ps margin.
 4 Run 35
 ========
 
-Run 35 is ``make route THREADS=6 ROUTE_THREADS=8`` at commit 82bffc5, from
-run 34's stages up to the stitched scan chains (same RTL, same inputs).
+Run 35 was ``make route THREADS=6 ROUTE_THREADS=8`` at commit 82bffc5, from
+run 34's stages up to the stitched scan chains (same RTL, same inputs). It
+was stopped a few minutes into its tree stage, once the fit of section 5
+showed that its placement had timed against wires much lighter than those
+of the route. Run 36 lays out the same RTL with the changes of sections 2,
+3 and 5 (commits 82bffc5 and 9b96d99): ``make route THREADS=6
+ROUTE_THREADS=8`` at commit 9b96d99, from synthesis on.
+
+5 Wire estimate against the global route
+========================================
+
+A script outside the flow timed run 34's ``global_routed.odb`` at SS three
+ways, with the clock nets on their placement estimate each time: on the
+global route's own SPEF for the signal nets, and on the placement estimate
+with the flow's signal wire values and with fitted ones. For the 3,750
+endpoints that were among the worst 4,000 of their path group in all three, it
+summed the wire delay (pin to pin) of each data path:
+
+=====================================================  ==========  ==========  ==================
+Signal wires                                           Worst       Wire delay  Median data delay
+                                                       slack       in all      against the route
+=====================================================  ==========  ==========  ==================
+Global route SPEF                                      -177.3 ps   388 ns      1
+Estimate, 0.0270 and 0.1728 per um (run 19's fit)      -40.4 ps    216 ns      0.920
+Estimate, 1.5 times the resistance, 1.25 times the     -167.9 ps   392 ns      1.005
+capacitance
+=====================================================  ==========  ==========  ==================
+
+The old estimate gave those paths 54 ps more slack each on average than the
+route, so placement and the tree's repair optimised against wires about
+half as slow as the route's. Commit 9b96d99 sets the fitted values
+(0.0405 and 0.216 per um) for every stage from the floorplan on.
