@@ -58,6 +58,27 @@ Balance at SS and FF together            163.8 ps            123.4 ps           
 Both of the above                        185.6 ps            155.8 ps            13.0 ps
 =======================================  ==================  ==================  ==============
 
+Four later copies kept the balance at both corners and changed one more
+setting. Their mean insertion at SS is given too (163.8 ps of skew above
+came with 836.5 ps):
+
+=======================================  ============  ============  ============
+Tree stage, balance at SS and FF         Mean at SS    Skew at SS    Skew at FF
+=======================================  ============  ============  ============
+Clusters of 30 sinks, 60 um across       868.8 ps      200.4 ps      179.1 ps
+Clusters of 40 sinks, 80 um across       833.4 ps      167.2 ps      141.8 ps
+Gates over 1,000 sinks copied            855.2 ps      187.3 ps      144.8 ps
+Gates over 600 sinks copied              866.8 ps      163.0 ps      108.1 ps
+=======================================  ============  ============  ============
+
+A copied gate takes the same clock, enable and test pins as its original,
+and each copy clocks a group of its sinks cut along x, placed at the
+group's centre. Only five gates had over 600 sinks on their own output
+(``u_cg_linebuf`` 1,618, ``u_detect/u_cg_column`` 1,792,
+``u_desc/patch_gate`` 1,640, ``u_xscale/main_gate`` 903,
+``u_detect/u_cg_pipe`` 736). The copies made the tree deeper (321 and 340
+delay buffers against 310), and none of these settings went into the flow.
+
 Two more copies with ``-delay_buffer_derate`` 0 and 0.5 were stopped once
 their logs showed the same 310 delay buffers for ``clk``: that option does
 not reach the latency balance between gated subtrees. The balance at both

@@ -74,7 +74,7 @@ The table below gives every target against its latest measured figure.
 | Gate-level runs | every run from every start | 24 of 24 on the run 19 netlists; not run on the RTL of commit 7bae3b4 | `signoff run --only gatesim`, run 19 |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | `make ci`, commit fbe9f90 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | `make ci`, commit fbe9f90 |
-| Crossings | every crossing listed and of its scheme | 8 of 8 on the run 19 repaired tree; not yet run on the crossings of commit 7bae3b4 | `signoff run --only crossings`, run 19 |
+| Crossings | every crossing listed and of its scheme | 8 of 8 on run 34's global-routed database (RTL 7bae3b4); 8 of 8 on the run 19 repaired tree | `signoff run --only crossings`, run 34 global route; run 19 |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
 | Global route | no overflow | runs 32 to 34: none, with the clock nets on their own guides | runs 32 to 34 |
