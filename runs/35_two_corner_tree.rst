@@ -136,9 +136,9 @@ ROUTE_THREADS=8`` at commit 9b96d99, from synthesis on.
 On the fitted wire estimate, run 36's placement repair starts from
 -556.9 ps and -634.6 ns after the electrical repair (run 34: -426.9 ps,
 -393.7 ns) and ends at -220.1 ps with -45.5 ns of TNS (run 34: -173.1 ps,
--0.33 ns). The placement itself looks like run 34's. The picture shows
-run 36's ``placed.odb``, cells coloured by unit as in the README, drawn by
-``make unit_map``:
+-0.33 ns). The picture shows run 36's ``placed.odb``, cells coloured by
+unit as in the README, drawn by ``flow/unit_map.tcl`` and
+``flow/unit_map.py`` (the commands of ``make unit_map``):
 
 .. image:: images/36_placed_units.png
 
