@@ -137,3 +137,54 @@ With ``-balance_levels`` and ``-no_insertion_delay``   382.9 to 908.1 ps     525
 
 ``-balance_levels`` changes nothing on this tree, and without the latency
 balance the branches spread over 525 ps.
+
+6 Detailed route
+================
+
+The detailed route started from ``global_routed.odb`` (``make route
+THREADS=6 ROUTE_THREADS=12`` in the same build folder, so that the stages
+before it were found unchanged). Its first iteration began at about 08:13,
+and the route was still running when this record was written. The router's counts after each iteration:
+
+=========  ============  ==========
+Iteration  Violations    Minutes
+=========  ============  ==========
+0          103,305       50
+1          33,944        48
+2          30,762        37
+3          6,196         20
+4          3,121         11
+5          2,457         6
+6          2,018         7
+7          1,684         8
+8          1,591         9
+9          1,355         9
+10         810           11
+11         642           14
+12         437           13
+13         352           15
+14         273           15
+=========  ============  ==========
+
+The kp_out band of run 32 no longer holds markers. Of the 273 after
+iteration 14, 204 lie in one spot of about 15 by 10 um at x 320 to 335 um
+and y 105 to 115 um, above the middle of the macro block, and most of the
+rest beside it at x 230 um. After iteration 9 more than half of the net
+references in the report were ``u_linebuf`` read return chain nets (``chain``, ``bank_rdata``
+and the ``g_return`` stages). The cell area there is 40 to 66% of each
+5 um square, no more than around it, so the spot is crowded by wires, not
+by cells.
+
+7 Checks on the global-routed database
+======================================
+
+With ``files.odb`` pointed at ``global_routed.odb`` and ``files.synth`` at
+this run's ``synth.v`` (``-D build=`` a folder of links to them), two
+``signoff run --only`` groups ran on the RTL of commit 7bae3b4:
+
+- ``crossings``: PASS, 8 of 8 items, 271 s.
+- ``gatesim``: PASS, 24 of 24 items on the synthesized netlist and on the
+  global-routed one, 3,602 s at ``-j 2``.
+
+The routed database will add the ECO's cells, so gatesim is due again on
+the final netlist.

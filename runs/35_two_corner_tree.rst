@@ -142,6 +142,24 @@ unit as in the README, drawn by ``flow/unit_map.tcl`` and
 
 .. image:: images/36_placed_units.png
 
+Run 36's tree stage balanced at both corners: 782.7 to 934.7 ps at SS
+(mean 851.9 ps, skew 152.0 ps) and 504.6 to 629.9 ps at FF (skew
+125.3 ps), residual RMS 11.3 ps. Its repair, on the fitted estimate:
+
+- Before it: -841.1 ps, -160.5 ns of setup, -154.8 ps of hold at FF.
+- Scan hops: 5,282 delay cells; no SI pin left under the margin after two
+  rounds.
+- Functional hold pass: 8,212 endpoints found (-107.1 ps, -171.2 ns), none
+  left under the 10 ps margin.
+- Shift-mode pass: one endpoint found and repaired.
+- After it: -189.6 ps, -53.9 ns of setup, 2.2 ps of hold at FF, with
+  188,904 cells placed and skew 187.3 ps at SS and 135.8 ps at FF.
+
+These figures are on the fitted estimate, so they are not comparable with
+run 34's at the same stage (-229.1 ps, -33.1 ns on the old one); the
+global route will compare the two runs on the same kind of wires. Run 36
+was in its clock route stage when this record was written.
+
 
 5 Wire estimate against the global route
 ========================================

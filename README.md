@@ -35,8 +35,13 @@ hold delay cells of its own in front of its SI pin, and leaves the scan
 flops' D pins out of the shift-mode hold pass (`runs/35_two_corner_tree.rst`).
 
 Run 34 lays out the RTL of commit 7bae3b4 with the flow of commit 0cc4677
-(`runs/34_register_copies.rst`); run 35 lays out the same RTL with the flow
-of commit 82bffc5. Neither has a finished route.
+(`runs/34_register_copies.rst`). Its detailed route on 12 threads had
+reached 273 violations by the router's count after 15 iterations, 204 of
+them in one spot above the middle of the macro block, and was still
+running. Run 36 lays out the same RTL with the flow of commit 9b96d99,
+whose placement times on a wire estimate fitted to the global route; it
+was in its clock route stage (`runs/35_two_corner_tree.rst`). No route of
+this RTL has ended yet.
 
 Timing does not close yet. The tree is about 830 ps deep at SS, and the 5%
 derates on that depth cost about 80 ps of setup at SS and 50 ps of hold at
@@ -45,21 +50,27 @@ because its shift-mode hold pass put delay cells on functional paths. The
 repair of commit 82bffc5, tried on run 34's tree, ends at -66.9 ps,
 -3.42 ns, with -20.8 ps of hold at FF left on D pins where a delay cell
 would break setup. After the repair on its global-route wires run 34 stands
-at -118.5 ps, -21.2 ns with 5.0 ps of hold.
+at -118.5 ps, -21.2 ns with 5.0 ps of hold. Run 36, on the fitted wire
+estimate, ends its tree's repair at -189.6 ps, -53.9 ns with 2.2 ps of
+hold; the old estimate had given run 34's worst global-route paths 54 ps
+more slack each than the route's own wires.
 
 `make ci` passed on commit fbe9f90 in 40.9 minutes (bench 16 of 16 items,
 mutants 26 of 30 and 18 of 20 with the survivors of `tb/MUTANTS.rst`,
 coverage 99.3% of lines and 98.4% of branches). The bench runs took 78 s in
 all on a loaded machine, over the 40 s that `signoff` notes. The commits
-after it change documents and `flow/path_split.py`, whose `make
-path_split_bad` passes on its own.
+after it change documents, `flow/path_split.py` (whose `make
+path_split_bad` passes on its own), the flow from the tree stage on, and
+the wire estimate of every stage. `make ci` runs the flow through global
+placement only; on run 36's `place_global.odb`, made with the new
+estimate, `make check_floorplan` and `signoff run --early` pass.
 
 The table below gives every target against its latest measured figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, no negative slack | run 34 (RTL 7bae3b4): -173.1 ps, -0.33 ns after placement (one `xscale` scorer path; the next at -30.1 ps); -229.1 ps, -33.1 ns after the tree and its repair (estimated parasitics); -179.8 ps, -3.80 ns on the extracted clock wires; -118.5 ps, -21.2 ns after the repair on the global-route wires. Run 33 (RTL 429d939): -13.0 ps, -0.03 ns on the extracted clock wires with the signal nets on placement estimates, -292.7 ps, -263.6 ns on the global-route wires before their repair. Run 32: -211.5 ps, -91.7 ns after the repair on the global-route wires. Sign-off, run 19: -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | runs 32 to 34 flow reports; run 19 full `signoff run` |
-| Hold at FF | no negative slack | run 34: 5.0 ps after the repair on the global-route wires; 5.3 ps after the tree and its repair, with 842 hold buffers, 809 of them from the shift-mode pass on functional paths; run 33: -110.4 ps on the extracted clock wires. Sign-off, run 19: -176.3 ps | runs 33 and 34 flow reports; run 19 |
+| Core clock at SS | 1.0 GHz, no negative slack | run 36 (RTL 7bae3b4, wire estimate fitted to the global route): -220.1 ps, -45.5 ns after placement; -189.6 ps, -53.9 ns after the tree and its repair. Repair of commit 82bffc5 on run 34's tree (old estimate): -66.9 ps, -3.42 ns. Run 34 (RTL 7bae3b4): -173.1 ps, -0.33 ns after placement (one `xscale` scorer path; the next at -30.1 ps); -229.1 ps, -33.1 ns after the tree and its repair (estimated parasitics); -179.8 ps, -3.80 ns on the extracted clock wires; -118.5 ps, -21.2 ns after the repair on the global-route wires. Run 33 (RTL 429d939): -13.0 ps, -0.03 ns on the extracted clock wires with the signal nets on placement estimates, -292.7 ps, -263.6 ns on the global-route wires before their repair. Run 32: -211.5 ps, -91.7 ns after the repair on the global-route wires. Sign-off, run 19: -529.8 ps at SS, -367.5 ps at TT, -302.9 ps at FF | runs 32 to 36 flow reports; run 19 full `signoff run` |
+| Hold at FF | no negative slack | run 36: 2.2 ps after the tree and its repair (5,282 scan hop cells, none from the shift-mode pass on D pins); run 34: 5.0 ps after the repair on the global-route wires; 5.3 ps after the tree and its repair, with 842 hold buffers, 809 of them from the shift-mode pass on functional paths; run 33: -110.4 ps on the extracted clock wires. Sign-off, run 19: -176.3 ps | runs 33, 34 and 36 flow reports; run 19 |
 | Clock tree | SRAM branch 40 ps early at FF (plan); port registers within 30 ps of the mean (plan), 50 ps (sign-off); clock slew 60 ps | run 33 on the extracted clock wires: skew 242.0 ps at SS and 148.5 ps at FF, SRAMs 19.1 to 69.4 ps early at FF (three banks short of 40 ps), 8 of 407 port registers over 50 ps at SS (worst 96.6 ps, `m_axis_tlast`), before the ECO's clock moves. Run 32 on the extracted clock wires: skew 210.1 ps at SS and 132.8 ps at FF, SRAMs 33.5 to 67.3 ps early at FF (banks 0 and 5 short of 40 ps), 16 of 407 port registers over 50 ps at SS (worst 85.2 ps, the `kp_out` output registers). The ECO's clock moves (`flow/clock_eco.tcl`), tried on that database: SRAMs 47.1 to 67.3 ps early at FF, port registers at most 43.4 ps at SS and 25.7 ps at FF, so the plan's 30 ps is still missed. Sign-off, run 19: port skew 94.0 ps, clock slew 540.6 ps at TT | runs 32 and 33 flow clock reports, run 32 ECO trial |
 | Steady-state rate | at least 492 (limits), 504 (plan) c0 pixels per 1000 cycles | 516 | `throughput` run, `make bench` |
 | Frame drain | within the frame budget | 8,285 cycles | `throughput` run |
@@ -71,14 +82,14 @@ The table below gives every target against its latest measured figure.
 | SLVT cells | at most 32% | 16.4% (28,549 of 174,375) | `make cells_clocks_check`, run 19 final |
 | Gated flops | at least 90% | 92.3% (26,625 of 28,833) | `make cells_clocks_check`, run 19 final |
 | Bench | every run passes, 40 s in all | 16 of 16 items, 78 s on a loaded machine | `make ci`, commit fbe9f90 |
-| Gate-level runs | every run from every start | 24 of 24 on the run 19 netlists; not run on the RTL of commit 7bae3b4 | `signoff run --only gatesim`, run 19 |
+| Gate-level runs | every run from every start | 24 of 24 on run 34's synthesized and global-routed netlists (RTL 7bae3b4, before the ECO); 24 of 24 on the run 19 netlists | `signoff run --only gatesim`, run 34 global route; run 19 |
 | Mutants | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | `make ci`, commit fbe9f90 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | `make ci`, commit fbe9f90 |
 | Crossings | every crossing listed and of its scheme | 8 of 8 on run 34's global-routed database (RTL 7bae3b4); 8 of 8 on the run 19 repaired tree | `signoff run --only crossings`, run 34 global route; run 19 |
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
 | Global route | no overflow | runs 32 to 34: none, with the clock nets on their own guides | runs 32 to 34 |
-| Routing | no violation | run 33: 101,651 router violations after the first iteration (stopped). Run 32, part 1 of the detailed route: 119,226 router violations after the first iteration, 53,020 after the second, 49,970 after the third (36,208 markers), where the part ends; from it, 24,328 and 21,925 markers after the next two repair iterations, 19,733 of them in the two ends of the east port band; run 30: 158,942 after two (stopped). Sign-off, run 19: 12,625 shorts, 41 of 45 rule items over | runs 30 and 33; run 19 full `signoff run` |
+| Routing | no violation | run 34: 273 router violations after 15 iterations of its detailed route (103,305 after the first, 6,196 after the fourth), 204 of them in one spot of about 15 by 10 um above the middle of the macro block, still running; run 33: 101,651 router violations after the first iteration (stopped). Run 32, part 1 of the detailed route: 119,226 router violations after the first iteration, 53,020 after the second, 49,970 after the third (36,208 markers), where the part ends; from it, 24,328 and 21,925 markers after the next two repair iterations, 19,733 of them in the two ends of the east port band; run 30: 158,942 after two (stopped). Sign-off, run 19: 12,625 shorts, 41 of 45 rule items over | runs 30, 33 and 34; run 19 full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
@@ -88,12 +99,17 @@ The table below gives every target against its latest measured figure.
 Open, besides the figures above:
 
 - A detailed route to no violations, the ECO stage and a full `signoff
-  run` on the RTL of commit 7bae3b4 (run 34 ends at its global route).
-- Setup on the route. The placement estimate of the signal wires is far
-  more optimistic than the global route's parasitics (run 33: -13.0 ps on
-  the extracted clock wires, -292.7 ps on the global route), so placement
-  and the tree's repair optimise against the wrong wires. No extraction
-  of a detailed route of this RTL has been read.
+  run` on the RTL of commit 7bae3b4. Run 34's route had 273 violations
+  left after 15 iterations, most in one spot above the middle of the macro
+  block whose markers mostly name `linebuf` read return chain nets. The
+  route stage keeps a database after each iteration, so that it can go on
+  from the last. Run 36 had not yet reached its global route.
+- Setup on the route. Until commit 9b96d99 the placement estimate gave run
+  34's worst global-route paths 54 ps more slack each than the route's
+  own wires, so placement and the tree's repair optimised against the
+  wrong wires. Run 36 is the first run on the fitted estimate; whether it
+  ends better at the global route is open. No extraction of a detailed
+  route of this RTL has been read.
 - Hold against setup. The tree is about 830 ps deep, since the tree
   builder pads every gated subtree to the deepest one with chains of delay
   buffers (310 for `clk`, up to 26 on one register's path), and the 5%
