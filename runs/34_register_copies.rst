@@ -164,7 +164,13 @@ Iteration  Violations    Minutes
 12         437           13
 13         352           15
 14         273           15
+20         84            not read
+28         38            not read
 =========  ============  ==========
+
+From iteration 15 on the counts were 226, 128, 128, 114, 101, 84, 64, 55,
+53, 50, 50, 43, 38 and 38, at 1 to 18 minutes an iteration. 34 of the 38
+lie within x 315 to 345 um and y 90 to 120 um.
 
 The kp_out band of run 32 no longer holds markers. Of the 273 after
 iteration 14, 204 lie in one spot of about 15 by 10 um at x 320 to 335 um

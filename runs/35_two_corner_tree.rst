@@ -157,8 +157,14 @@ Run 36's tree stage balanced at both corners: 782.7 to 934.7 ps at SS
 
 These figures are on the fitted estimate, so they are not comparable with
 run 34's at the same stage (-229.1 ps, -33.1 ns on the old one); the
-global route will compare the two runs on the same kind of wires. Run 36
-was in its clock route stage when this record was written.
+global route will compare the two runs on the same kind of wires.
+
+On the extracted clock wires of its clock route stage, with the signal nets
+on the fitted estimate, run 36 stands at -95.1 ps of setup with -0.34 ns
+of TNS and -119.6 ps of hold at FF, with 195.8 ps of skew at SS and
+119.7 ps at FF (run 34 at the same point, on the old estimate: -179.8 ps,
+-3.80 ns, -105.0 ps, 247.3 and 155.9 ps). Run 36 was in its global route
+stage when this record was written.
 
 
 5 Wire estimate against the global route

@@ -63,15 +63,16 @@ Run  Commit      Stage reached       WNS ps    TNS ns       Hold ps      Overflo
 34   fbe9f90     repair after tree   -229.1    -33.15       5.3          not run     n/a        not read    ``34_register_copies.rst``
 34   fbe9f90     global route        -281.4 †  -152.86 †    -27.3 †      0           n/a        not read    ``34_register_copies.rst``
 34   fbe9f90     GR repair           -118.5    -21.20       5.0          0           n/a        not read    ``34_register_copies.rst``
-34   fbe9f90     DR, 15 iterations   not read  not read     not read     0           273 ‡      not read    ``34_register_copies.rst``
+34   fbe9f90     DR, 29 iterations   not read  not read     not read     0           38 ‡       not read    ``34_register_copies.rst``
 35   82bffc5     repair after tree   -66.9     -3.42        -20.8        not run     n/a        not read    ``35_two_corner_tree.rst``
 36   9b96d99     detailed placement  -220.1    -45.49       not run      not run     n/a        not read    ``35_two_corner_tree.rst``
 36   9b96d99     repair after tree   -189.6    -53.92       2.2          not run     n/a        not read    ``35_two_corner_tree.rst``
+36   9b96d99     clock route         -95.1     -0.34        -119.6       not run     n/a        not read    ``35_two_corner_tree.rst``
 ===  ==========  ==================  ========  ===========  ===========  ==========  =========  ==========  ===============================
 
 Run 35's row is the tree repair stage of commit 82bffc5 run on run 34's
 split tree (a trial). Run 34's last row is the router's count (‡) after
-iteration 14 of its detailed route, which was still running. Run 36's
+iteration 28 of its detailed route, which was still running. Run 36's
 slack is on the wire estimate of commit 9b96d99, fitted to the global
 route, and is not comparable with earlier runs' placement and tree rows.
 An overflow marked * comes from a probe route of the placed database

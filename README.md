@@ -36,11 +36,11 @@ flops' D pins out of the shift-mode hold pass (`runs/35_two_corner_tree.rst`).
 
 Run 34 lays out the RTL of commit 7bae3b4 with the flow of commit 0cc4677
 (`runs/34_register_copies.rst`). Its detailed route on 12 threads had
-reached 273 violations by the router's count after 15 iterations, 204 of
+reached 38 violations by the router's count after 29 iterations, most of
 them in one spot above the middle of the macro block, and was still
 running. Run 36 lays out the same RTL with the flow of commit 9b96d99,
 whose placement times on a wire estimate fitted to the global route; it
-was in its clock route stage (`runs/35_two_corner_tree.rst`). No route of
+was in its global route stage (`runs/35_two_corner_tree.rst`). No route of
 this RTL has ended yet.
 
 Timing does not close yet. The tree is about 830 ps deep at SS, and the 5%
@@ -53,7 +53,9 @@ would break setup. After the repair on its global-route wires run 34 stands
 at -118.5 ps, -21.2 ns with 5.0 ps of hold. Run 36, on the fitted wire
 estimate, ends its tree's repair at -189.6 ps, -53.9 ns with 2.2 ps of
 hold; the old estimate had given run 34's worst global-route paths 54 ps
-more slack each than the route's own wires.
+more slack each than the route's own wires. On its extracted clock wires
+run 36 reads -95.1 ps, -0.34 ns with -119.6 ps of hold at FF, against
+-179.8 ps, -3.80 ns and -105.0 ps for run 34 at the same point.
 
 `make ci` passed on commit fbe9f90 in 40.9 minutes (bench 16 of 16 items,
 mutants 26 of 30 and 18 of 20 with the survivors of `tb/MUTANTS.rst`,
@@ -89,7 +91,7 @@ The table below gives every target against its latest measured figure.
 | Reset from X | no control output unknown after reset | pass on the run 19 final netlist | `make reset_check` |
 | Scan shift | every chain shifts | pass on the run 19 final netlist (15 chains of 1,892 or 1,893 flops, one of 450) | `make scan_check` |
 | Global route | no overflow | runs 32 to 34: none, with the clock nets on their own guides | runs 32 to 34 |
-| Routing | no violation | run 34: 273 router violations after 15 iterations of its detailed route (103,305 after the first, 6,196 after the fourth), 204 of them in one spot of about 15 by 10 um above the middle of the macro block, still running; run 33: 101,651 router violations after the first iteration (stopped). Run 32, part 1 of the detailed route: 119,226 router violations after the first iteration, 53,020 after the second, 49,970 after the third (36,208 markers), where the part ends; from it, 24,328 and 21,925 markers after the next two repair iterations, 19,733 of them in the two ends of the east port band; run 30: 158,942 after two (stopped). Sign-off, run 19: 12,625 shorts, 41 of 45 rule items over | runs 30, 33 and 34; run 19 full `signoff run` |
+| Routing | no violation | run 34: 38 router violations after 29 iterations of its detailed route (103,305 after the first, 6,196 after the fourth, 273 after the fifteenth, 204 of those in one spot of about 15 by 10 um above the middle of the macro block), still running; run 33: 101,651 router violations after the first iteration (stopped). Run 32, part 1 of the detailed route: 119,226 router violations after the first iteration, 53,020 after the second, 49,970 after the third (36,208 markers), where the part ends; from it, 24,328 and 21,925 markers after the next two repair iterations, 19,733 of them in the two ends of the east port band; run 30: 158,942 after two (stopped). Sign-off, run 19: 12,625 shorts, 41 of 45 rule items over | runs 30, 33 and 34; run 19 full `signoff run` |
 | DRC | every judged rule clean | 19 of 22 rules fail on 218 of 1,088 windows (M4 bends 1,436, M4 spacing 1,162 and 971) | run 19, full `signoff run` |
 | LVS | no short or open | 4,161 shorts, VDD to VSS among them | run 19, full `signoff run` |
 | Static drop | as the limits | pass, with ideal supplies on the M7 pin shapes | run 19, full `signoff run` |
@@ -99,11 +101,11 @@ The table below gives every target against its latest measured figure.
 Open, besides the figures above:
 
 - A detailed route to no violations, the ECO stage and a full `signoff
-  run` on the RTL of commit 7bae3b4. Run 34's route had 273 violations
-  left after 15 iterations, most in one spot above the middle of the macro
+  run` on the RTL of commit 7bae3b4. Run 34's route had 38 violations
+  left after 29 iterations, most in one spot above the middle of the macro
   block whose markers mostly name `linebuf` read return chain nets. The
   route stage keeps a database after each iteration, so that it can go on
-  from the last. Run 36 had not yet reached its global route.
+  from the last. Run 36 was in its global route.
 - Setup on the route. Until commit 9b96d99 the placement estimate gave run
   34's worst global-route paths 54 ps more slack each than the route's
   own wires, so placement and the tree's repair optimised against the
